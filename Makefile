@@ -124,7 +124,7 @@ final: $(RESULTS)/6_final.odb $(REPORTS)/6_final_checks.txt
 # as 5_route.odb, the flow's input to the final stage
 eco: $(RESULTS)/5_eco.done
 
-$(RESULTS)/5_eco.done: $(RESULTS)/5_route.odb flow/eco.tcl flow/extract.tcl
+$(RESULTS)/5_eco.done: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_clock.tcl flow/extract.tcl
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
 	MINYAR_DB=$(RESULTS)/5_route_before_eco.odb MINYAR_SPEF=$(RESULTS)/5_route.spef \
 		$(OPENROAD) -log $(LOGS)/5_4_extract.log flow/extract.tcl

@@ -2,7 +2,9 @@
 # Run: MINYAR_DB=5_route.odb MINYAR_SDC=constraints/minyar_ce_func.sdc MINYAR_SPEF=6_final.spef MINYAR_OUTPUT=eco.odb
 #      openroad -threads 8 -no_init -exit flow/eco.tcl
 
-source [file join [file dirname [file normalize [info script]]] .. scripts check_procs.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir .. scripts check_procs.tcl]
+source [file join $flow_dir eco_clock.tcl]
 
 # both repair corners, with the routed parasitics of each
 suppress_msg 1212
@@ -38,9 +40,14 @@ set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
 global_route -start_incremental
 
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+eco_clock::run
+
+# Margins from run 006: sign-off read setup 3.5 ps and hold 9.5 ps worse than this repair did, and
+# three scan-enable pins 0.4 ps over the slew limit; the second slew pass takes the hold buffers' load.
+repair_design -slew_margin 20 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+repair_design -slew_margin 20 -verbose
 
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,167 @@
+# Clock-tree touch-up of the ECO on the routed tree, judged on the extracted parasitics at the slow corner
+# Sourced by flow/eco.tcl after the constraints and parasitics are read, before data repair.
+#
+# The tree builder leaves outliers of three kinds, seen on the routed database of run 005:
+#  - registers hung on a branch net above the leaves, one or two buffer levels early (the earliest,
+#    u_capture.mem_wdata[84], 67 ps before the mean at SS), which set the skew and the port skew;
+#  - registers 80 to 100 um from their leaf buffer, whose clock slew reached 82 ps at TT (84 ps at SS
+#    as read here: the edge is given a buffer where it is over 50 ps at SS);
+#  - registers 35 to 40 ps after the mean, behind branch buffers that drive a dozen leaf buffers over
+#    long wires, which set the insertion delay.
+# Early registers get buffers of their own, a stage a round until none is more than 35 ps before the mean
+# (at most three rounds), and far registers a buffer beside them. Data repair follows, with hold repair
+# for the registers moved later. The latest registers are left as they are: the next size up of their
+# branch buffers moved them by less than 1 ps in a trial on the run 005 database.
+
+namespace eval eco_clock {
+  variable early_gap 35.0
+  variable early_rounds 3
+  variable leaf_slew_limit 50.0
+  variable small_stage_cell BUFx2_ASAP7_75t_R
+  variable stage_cell BUFx4f_ASAP7_75t_R
+  variable leaf_cell BUFx12f_ASAP7_75t_SL
+  variable count 0
+}
+
+proc eco_clock::is_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc eco_clock::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc eco_clock::sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# arrival and slew of every flop clock pin at the slow corner, in ps
+proc eco_clock::flop_pins {} {
+  set result {}
+  foreach clock {clk_core clk_half} {
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![is_flop $inst]} {
+        continue
+      }
+      set arrival [expr {[get_property $pin arrival_max_rise] * 1.0}]
+      set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
+      if {abs($arrival) > 1e6} {
+        utl::error FLW 971 "No clock arrival at [get_full_name $pin]."
+      }
+      lappend result [list $inst $arrival $slew]
+    }
+  }
+  if {[llength $result] == 0} {
+    utl::error FLW 972 "No flop clock pin found."
+  }
+  return $result
+}
+
+proc eco_clock::centroid {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set n [llength $insts]
+  return [list [ord::dbu_to_microns [expr {round($x / $n)}]] [ord::dbu_to_microns [expr {round($y / $n)}]]]
+}
+
+# One buffer between a clock net and some of its flops, placed at their centroid; returns the new net.
+proc eco_clock::buffer_loads {net insts cell} {
+  variable count
+  set pins {}
+  foreach inst $insts {
+    lappend pins [sta_pin [$inst findITerm CLK]]
+  }
+  set name eco_clock_[incr count]
+  set first [lindex $insts 0]
+  set old_net [[$first findITerm CLK] getNet]
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
+    -location [centroid $insts] -buffer_name $name -net_name ${name}_net
+  # With one load the tool ignores the names: find the buffer as the new driver of the first load.
+  set new_net [[$first findITerm CLK] getNet]
+  set output [driver $new_net]
+  if {$new_net eq $old_net || $output eq "NULL" || [[[$output getInst] getMaster] getName] ne $cell} {
+    utl::error FLW 973 "No $cell was inserted ahead of [$first getName]."
+  }
+  if {[$new_net getName] ne "${name}_net"} {
+    $new_net rename ${name}_net
+    [$output getInst] rename $name
+  }
+  return $new_net
+}
+
+proc eco_clock::mean_arrival {pins} {
+  set total 0.0
+  foreach row $pins {
+    set total [expr {$total + [lindex $row 1]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc eco_clock::report {pins label} {
+  set sorted [lsort -real -index 1 $pins]
+  puts [format "eco clock: %s: %d flops, arrival at SS %.1f to %.1f ps, mean %.1f" $label [llength $pins] \
+    [lindex $sorted 0 1] [lindex $sorted end 1] [mean_arrival $pins]]
+}
+
+proc eco_clock::run {} {
+  variable early_gap
+  variable early_rounds
+  variable leaf_slew_limit
+  variable small_stage_cell
+  variable stage_cell
+  variable leaf_cell
+  set block [ord::get_db_block]
+
+  # flops with a slow clock edge: a buffer beside them
+  set pins [flop_pins]
+  report $pins "before"
+  set slow [dict create]
+  foreach row $pins {
+    lassign $row inst arrival slew
+    if {$slew > $leaf_slew_limit} {
+      dict lappend slow [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+  }
+  set split 0
+  dict for {net_name insts} $slow {
+    buffer_loads [$block findNet $net_name] $insts $leaf_cell
+    incr split [llength $insts]
+  }
+  puts "eco clock: [llength [dict keys $slow]] nets, $split flops with a slow clock edge given a buffer beside them"
+
+  # early flops: a stage a round. New nets have no extracted parasitics, so a round reads the new
+  # stages a little early, and the next round may add one more.
+  for {set round 1} {$round <= $early_rounds} {incr round} {
+    set pins [flop_pins]
+    set mean [mean_arrival $pins]
+    set early [dict create]
+    foreach row $pins {
+      lassign $row inst arrival slew
+      if {$mean - $arrival > $early_gap} {
+        dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst
+      }
+    }
+    if {[dict size $early] == 0} {
+      break
+    }
+    set moved 0
+    dict for {net_name insts} $early {
+      set cell [expr {[llength $insts] <= 4 ? $small_stage_cell : $stage_cell}]
+      buffer_loads [$block findNet $net_name] $insts $cell
+      incr moved [llength $insts]
+    }
+    puts "eco clock: round $round: [dict size $early] nets, $moved flops more than $early_gap ps early given a stage"
+  }
+  report [flop_pins] "after"
+}
