@@ -133,7 +133,12 @@ $(RESULTS)/5_eco.done: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_clock.tcl fl
 		$(OPENROAD) -log $(LOGS)/5_5_eco.log flow/eco.tcl
 	touch $@
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_eco.done flow/final.tcl
+# register names of the RTL on the packed CORDIC tag pipeline, written back as 5_route.odb
+$(RESULTS)/5_names.done: $(RESULTS)/5_eco.done flow/register_names.tcl
+	MINYAR_DB=$(RESULTS)/5_route.odb $(OPENROAD) -log $(LOGS)/5_6_names.log flow/register_names.tcl
+	touch $@
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_names.done flow/final.tcl
 	$(ORFS) do-finish
 
 $(REPORTS)/6_final_checks.txt: $(RESULTS)/6_final.odb flow/report_timing.tcl
