@@ -1,6 +1,6 @@
 # ECO on the routed database: slew, setup and hold repair on extracted parasitics, then incremental routing
-# Run: MINYAR_DB=5_route.odb MINYAR_SDC=constraints/minyar_ce_func.sdc MINYAR_SPEF=6_final.spef MINYAR_OUTPUT=eco.odb
-#      openroad -threads 8 -no_init -exit flow/eco.tcl
+# Run: MINYAR_DB=5_route.odb MINYAR_SDC=constraints/minyar_ce_func.sdc MINYAR_SPEF=6_final.spef MINYAR_OUTPUT=eco.odb MINYAR_LOG=eco.log
+#      openroad -threads 8 -no_init -exit -log eco.log flow/eco.tcl
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir .. scripts check_procs.tcl]
@@ -44,17 +44,42 @@ eco_clock::run
 
 # Margins from run 006: sign-off read setup 3.5 ps and hold 9.5 ps worse than this repair did, and
 # three scan-enable pins 0.4 ps over the slew limit; the second slew pass takes the hold buffers' load.
+# A hold margin of 15 ps gave 3,983 hold buffers in run 007, and the route stopped on a pin beside them.
 repair_design -slew_margin 20 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 repair_design -slew_margin 20 -verbose
 
 detailed_placement
 check_placement -verbose
 
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(MINYAR_OUTPUT).drc.rpt
+# The incremental route can stop on a pin without an access point (DRT-1231), as it did in run 007
+# next to new hold buffers. The wires of each such pin's net are destroyed and the route is run again.
+set log_file $::env(MINYAR_LOG)
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(MINYAR_OUTPUT).drc.rpt} message]} {
+    break
+  }
+  set handle [open $log_file]
+  set matches [regexp -all -inline {Pin (\S+) does not have access point} "[read $handle]\n$message"]
+  close $handle
+  set pins [lsort -unique [lmap {match pin} $matches {set pin}]]
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    utl::error FLW 975 "Detailed route failed after $attempt attempts: $message"
+  }
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 976 "No net at $pin, reported without an access point."
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::report "Route attempt $attempt stopped at $pin: wires of [[$iterm getNet] getName] destroyed"
+  }
+}
 
 # Rows of each threshold voltage need fillers of their own (DPL-0050).
 set fillers {}
