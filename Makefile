@@ -129,7 +129,7 @@ $(RESULTS)/5_eco.done: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_clock.tcl fl
 	MINYAR_DB=$(RESULTS)/5_route_before_eco.odb MINYAR_SPEF=$(RESULTS)/5_route.spef \
 		$(OPENROAD) -log $(LOGS)/5_4_extract.log flow/extract.tcl
 	MINYAR_DB=$(RESULTS)/5_route_before_eco.odb MINYAR_SDC=constraints/minyar_ce_func.sdc \
-		MINYAR_SPEF=$(RESULTS)/5_route.spef MINYAR_OUTPUT=$(RESULTS)/5_route.odb MINYAR_LOG=$(LOGS)/5_5_eco.log \
+		MINYAR_SPEF=$(RESULTS)/5_route.spef MINYAR_OUTPUT=$(RESULTS)/5_route.odb \
 		$(OPENROAD) -log $(LOGS)/5_5_eco.log flow/eco.tcl
 	touch $@
 

@@ -1,6 +1,6 @@
 # ECO on the routed database: slew, setup and hold repair on extracted parasitics, then incremental routing
-# Run: MINYAR_DB=5_route.odb MINYAR_SDC=constraints/minyar_ce_func.sdc MINYAR_SPEF=6_final.spef MINYAR_OUTPUT=eco.odb MINYAR_LOG=eco.log
-#      openroad -threads 8 -no_init -exit -log eco.log flow/eco.tcl
+# Run: MINYAR_DB=5_route.odb MINYAR_SDC=constraints/minyar_ce_func.sdc MINYAR_SPEF=6_final.spef MINYAR_OUTPUT=eco.odb
+#      openroad -threads 8 -no_init -exit flow/eco.tcl
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir .. scripts check_procs.tcl]
@@ -35,6 +35,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 remove_fillers
+
+# cells as routed, with their masters
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
@@ -50,20 +57,35 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 repair_design -slew_margin 20 -verbose
 
+# Only new and resized cells move: an untouched cell moved under its routed wires left a pin with no
+# access point in run 007 (DRT-1231).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::report "ECO placement: [llength $locked] untouched cells locked"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 global_route -end_incremental
-# The incremental route can stop on a pin without an access point (DRT-1231), as it did in run 007
-# next to new hold buffers. The wires of each such pin's net are destroyed and the route is run again.
-set log_file $::env(MINYAR_LOG)
+# Should the route still stop on a pin without an access point, the wires of that pin's net are
+# destroyed and the route is run again. The log file lags, so the messages are read from a copy.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(MINYAR_OUTPUT).drc.rpt} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(MINYAR_OUTPUT).drc.rpt} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  set handle [open $log_file]
-  set matches [regexp -all -inline {Pin (\S+) does not have access point} "[read $handle]\n$message"]
-  close $handle
+  set matches [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
   set pins [lsort -unique [lmap {match pin} $matches {set pin}]]
   if {$attempt >= 3 || [llength $pins] == 0} {
     utl::error FLW 975 "Detailed route failed after $attempt attempts: $message"
