@@ -100,9 +100,10 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
        corner, against 80 ps of skew.
      - high
      - Both trees are built to one insertion target and balanced together.
-     - ``scripts/check_clocks.tcl`` on the routed database, run 005
-     - fails: mean arrivals at SS 294.7 and 295.1 ps, but insertion
-       359.1 ps and skew 100.4 ps at SS
+     - ``scripts/check_clocks.tcl`` on the routed database, runs 005 and 007
+     - fails: insertion 374.7 ps and skew 83.5 ps at SS in run 007 (the
+       ECO's clock step took skew from 101.7 ps and made the latest flops
+       later), 261.0 ps and 60.3 ps at FF
    * - R11
      - The macro clock pins (800 fF in all) on a leaf buffer break the clock
        slew, and without an offset every macro input misses hold at the fast
@@ -118,8 +119,8 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
        skew with 72 gates).
      - medium
      - Only the trunk and branch points are placed by script.
-     - ``scripts/check_clocks.tcl``, run 005
-     - fails: 78.5 ps of skew at FF, 100.4 ps at SS
+     - ``scripts/check_clocks.tcl``, runs 005 and 007
+     - fails: 83.5 ps of skew at SS in run 007, 60.3 ps at FF
    * - R13
      - The first band table left 0.3 to 1.75 um between macro pin edges and
        their logic.

@@ -11,25 +11,24 @@ hooks.
 
 ![Routed Minyar-CE, 179 x 233 um core](doc/images/routed.png)
 
-The picture is the final database of run 005, drawn from its DEF (cells and
+The picture is the final database of run 007, drawn from its DEF (cells and
 fill in green, macros in cyan). Samples enter on the west edge and
 coefficients leave on the east edge.
 
 ## Status
 
-The design is **not signed off**. It is routed, repaired by an ECO on the
-routed database and streamed to GDS, and a whole `signoff run` in both
-modes at SS, TT and FF (run 006: flow settings of commit 28dfc13, ECO of
-58bddb1, RTL of d0a0316) passes every layout, deck, power, IR drop,
-structure, crossing, equivalence and gate-level check, and meets setup at
-every corner. It misses hold by 4.5 ps at FF on one scan path, 3 scan-enable
-pins are 0.4 ps over their slew limit, 22 flop clock pins are over 60 ps of
-clock slew at TT, the clock tree misses its insertion and skew targets at
-SS, and the netlist-to-RTL proof reports differences that are not yet
-explained. Every miss is listed in `signoff/pending` with its figure, and
-`runs/005_route.rst` and `runs/006_eco.rst` are the records. `NUM_CMUL` is
-2: the reason is in `runs/001_sizing.rst`. Runs 005 and 006 ran the stages
-one by one; `make signoff` has not yet been run whole from a clean checkout.
+The design is **not signed off**. Run 007 rebuilt it with `make signoff`
+from a clean checkout (commit 2171036 through detailed routing, the ECO and
+the stages after it from f049377, pulled into the same clone, with the RTL
+of d0a0316). A whole `signoff run` in both modes at SS, TT and FF passes
+every layout, deck, power, IR drop, structure, crossing, clock, equivalence,
+netlist-to-RTL and gate-level check, and meets setup at every corner. It
+misses hold by up to 13.9 ps at FF on 10 endpoints behind clock buffers
+that the ECO added, and 5 data pins are over the 320 ps slew limit (worst
+385.7 ps). The own clock check misses insertion (374.7 ps at SS) and skew
+(83.5 ps at SS). Every sign-off miss is listed in `signoff/pending` with
+its figure, and `runs/007_make_signoff.rst` is the record. `NUM_CMUL` is 2:
+the reason is in `runs/001_sizing.rst`.
 
 **RTL freeze** is declared at commit d0a0316 (the RTL of run 005). A later
 change to `rtl/` needs a reason from a report, a review or a failing test.
@@ -44,15 +43,17 @@ change to `rtl/` needs a reason from a report, a review or a failing test.
 | Starting utilization | 52% | 52.00% (core 178.3 x 231.7 um) | `make floorplan`, run 005 |
 | Outline aspect, north-south over east-west | 1.3 | 1.300 | `make floorplan`, run 005 |
 | Setup at SS, placed, ideal clocks | WNS >= -50 ps at placement | -30.4 ps, 6 endpoints | `make place`, run 005 |
-| Setup at SS / hold at FF, routed, sign-off | 0 | +1.6 ps / -4.5 ps (1 scan path, missed) | `signoff run`, run 006 |
-| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 005 |
-| Static IR drop at SS, workload power | 3% | 1.54% at 145.4 mW | `signoff run`, run 005 |
-| Clock insertion at SS, skew across both clocks | 350 ps, 80 ps | 359.9 ps, 101.7 ps (missed) | `scripts/check_clocks.tcl`, run 006 |
-| clk_half to clk_core hold at FF | 0 | +12.6 ps | `scripts/check_clocks.tcl`, run 005 |
-| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 14 of 19 in the window, 33.3 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 005 |
-| Hold buffers, share of cell area | 10% | 2.42% | `scripts/check_cells.tcl`, run 005 |
-| SLVT share of cells | 28% | 8.31% | `scripts/check_cells.tcl`, run 005 |
-| Scan chains | 16, one domain each | 16 of 16 shifted (15 clk_core, 1 clk_half) | `scripts/scan_shift_sim.tcl`, run 005 |
+| Setup at SS / hold at FF, routed, sign-off | 0 | +6.4 ps / -13.9 ps (10 endpoints, missed) | `signoff run`, run 007 |
+| Data pins over the slew limit | 0 | 5, worst 385.7 ps (missed) | `signoff run`, run 007 |
+| Flop clock slew at TT, port register skew | 60 ps, 50 ps | met | `signoff run`, run 007 |
+| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 007 |
+| Static IR drop at SS, workload power | 3% | 1.54% at 145.5 mW | `signoff run`, run 007 |
+| Clock insertion at SS, skew across both clocks | 350 ps, 80 ps | 374.7 ps, 83.5 ps (missed); 261.0 ps, 60.3 ps at FF | `scripts/check_clocks.tcl`, run 007 |
+| clk_half to clk_core hold at FF | 0 | +12.8 ps | `scripts/check_clocks.tcl`, run 007 |
+| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | MACROLEAD, 33.3 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 007 |
+| Hold buffers, share of cell area | 10% | 3.42% | `scripts/check_cells.tcl`, run 007 |
+| SLVT share of cells | 28% | 8.23% | `scripts/check_cells.tcl`, run 007 |
+| Scan chains | 16, one domain each | 16 of 16 shifted (11,861 flops) | `scripts/scan_shift_sim.tcl`, run 007 |
 
 ## Building
 
