@@ -111,9 +111,10 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - high
      - A macro branch two levels above the leaves, one strong buffer for each
        macro group, leading by 40 to 60 ps.
-     - ``doc/macro_clocks.rst`` and the clock check, run 005
-     - fails: 14 of 19 macros in the lead window at FF, macro clock slew
-       33.3 ps at TT, every macro path meets hold
+     - ``doc/macro_clocks.rst`` and the clock check, run 007
+     - fails: 12 of 19 macros in the lead window at FF (the other seven
+       lead by 36.4 to 81.9 ps), macro clock slew 33.3 ps at TT, every macro
+       path meets hold
    * - R12
      - A hand-built lower tree leaves gated branches unbalanced (84 ps of
        skew with 72 gates).

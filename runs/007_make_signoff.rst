@@ -117,3 +117,10 @@ the clock check failed on insertion and skew as in the table. Report
 excerpts are in ``runs/007/``: the worst setup and hold path of each mode
 and corner from the second ``signoff run`` (``worst_paths.txt``) and its
 verdict lines (``signoff_summary.txt``).
+
+The macro table of run 007 differed from that of run 006 by more than the
+tolerance on two rows (setup of ``u_average_mem_0`` at SS, hold of
+``u_average_mem_4`` at SS), so the check failed in the chain, as it must on
+a new layout. ``doc/macro_clocks.rst`` is now the table of run 007: 12 of
+19 macros lead their registers by 40 to 60 ps at FF, the other seven by
+36.4 to 81.9 ps.

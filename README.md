@@ -50,7 +50,7 @@ change to `rtl/` needs a reason from a report, a review or a failing test.
 | Static IR drop at SS, workload power | 3% | 1.54% at 145.5 mW | `signoff run`, run 007 |
 | Clock insertion at SS, skew across both clocks | 350 ps, 80 ps | 374.7 ps, 83.5 ps (missed); 261.0 ps, 60.3 ps at FF | `scripts/check_clocks.tcl`, run 007 |
 | clk_half to clk_core hold at FF | 0 | +12.8 ps | `scripts/check_clocks.tcl`, run 007 |
-| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | MACROLEAD, 33.3 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 007 |
+| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 12 of 19 in the window (missed), 33.3 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 007 |
 | Hold buffers, share of cell area | 10% | 3.42% | `scripts/check_cells.tcl`, run 007 |
 | SLVT share of cells | 28% | 8.23% | `scripts/check_cells.tcl`, run 007 |
 | Scan chains | 16, one domain each | 16 of 16 shifted (11,861 flops) | `scripts/scan_shift_sim.tcl`, run 007 |
