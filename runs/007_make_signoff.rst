@@ -124,3 +124,10 @@ tolerance on two rows (setup of ``u_average_mem_0`` at SS, hold of
 a new layout. ``doc/macro_clocks.rst`` is now the table of run 007: 12 of
 19 macros lead their registers by 40 to 60 ps at FF, the other seven by
 36.4 to 81.9 ps.
+
+The second ``signoff run`` on the same database, with the pending list of
+this commit, ended SIGNOFF OPEN: 25 checks pass, and slack, electrical and
+record are open on their pending rows. The lock check had nothing to
+compare in the clone, which lies outside the project's home. The whole
+chain has not yet been run in one go from a clean checkout of the commit
+that holds the final ECO.
