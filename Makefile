@@ -121,11 +121,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 final: $(RESULTS)/6_final.odb $(REPORTS)/6_final_checks.txt
 
 # ECO on the routed database: repair on its extracted parasitics and an incremental route, written back
-# as 5_route.odb, the flow's input to the final stage
+# as 5_route.odb, the flow's input to the final stage. Its input is the router's own output
+# (5_3_fillcell.odb, which the flow copies to 5_route.odb), so the stage can run again.
 eco: $(RESULTS)/5_eco.done
 
-$(RESULTS)/5_eco.done: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_clock.tcl flow/extract.tcl
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
+$(RESULTS)/5_eco.done: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_clock.tcl flow/extract.tcl $(CONSTRAINTS)
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route_before_eco.odb
 	MINYAR_DB=$(RESULTS)/5_route_before_eco.odb MINYAR_SPEF=$(RESULTS)/5_route.spef \
 		$(OPENROAD) -log $(LOGS)/5_4_extract.log flow/extract.tcl
 	MINYAR_DB=$(RESULTS)/5_route_before_eco.odb MINYAR_SDC=constraints/minyar_ce_func.sdc \

@@ -29,6 +29,12 @@ foreach net [$block getNets] {
 set ::clock_tree_built 1
 read_sdc $::env(MINYAR_SDC)
 set_propagated_clock [all_clocks]
+
+# Every net first gets a placement estimate, and the routed nets then their extracted parasitics. The
+# resizer estimates each net that it adds or changes, so new nets are never timed without wire: in run
+# 007 they were, and a hold buffer on a 20 fF wire reached 386 ps of slew.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 read_spef -corner slow $::env(MINYAR_SPEF)
 read_spef -corner fast $::env(MINYAR_SPEF)
 report_worst_slack -max -digits 1
@@ -52,10 +58,23 @@ eco_clock::run
 # Margins from run 006: sign-off read setup 3.5 ps and hold 9.5 ps worse than this repair did, and
 # three scan-enable pins 0.4 ps over the slew limit; the second slew pass takes the hold buffers' load.
 # A hold margin of 15 ps gave 3,983 hold buffers in run 007, and the route stopped on a pin beside them.
-repair_design -slew_margin 20 -verbose
+# The second slew pass can split a net behind a hold fix: in run 007 it left a scan input on the fast
+# half of divider_handoff's net, 14 ps short of hold at FF. Hold repair therefore runs once more.
+# repair_design skips nets under case analysis, which left the scan-enable net of u_cordic at 320.4 ps
+# of slew at FF in run 007, so it runs with the enable free. Timing repair keeps it held: free, the
+# enable's paths at the functional clock miss setup by 100 ps, and sign-off times them only in shift.
+proc repair_slew {} {
+  unset_case_analysis [get_ports scan_enable]
+  repair_design -slew_margin 20 -verbose
+  set_case_analysis 0 [get_ports scan_enable]
+}
+
+repair_slew
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
-repair_design -slew_margin 20 -verbose
+repair_slew
+repair_timing -hold -hold_margin 10 -verbose
+report_check_types -max_slew -max_capacitance -violators
 
 # Only new and resized cells move: an untouched cell moved under its routed wires left a pin with no
 # access point in run 007 (DRT-1231).

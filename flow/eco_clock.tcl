@@ -9,7 +9,9 @@
 #  - registers 35 to 40 ps after the mean, behind branch buffers that drive a dozen leaf buffers over
 #    long wires, which set the insertion delay.
 # Early registers get buffers of their own, a stage a round until none is more than 35 ps before the mean
-# (at most three rounds), and far registers a buffer beside them. Data repair follows, with hold repair
+# (at most three rounds), and far registers a buffer halfway along their wire. Beside the registers, as in
+# run 007, the buffer added its own delay to the whole wire's and set the insertion delay (374.7 ps at
+# SS); halfway, each half of the wire has a quarter of its delay. Data repair follows, with hold repair
 # for the registers moved later. The latest registers are left as they are: the next size up of their
 # branch buffers moved them by less than 1 ps in a trial on the run 005 database.
 
@@ -17,6 +19,7 @@ namespace eval eco_clock {
   variable early_gap 35.0
   variable early_rounds 3
   variable leaf_slew_limit 50.0
+  variable far_fraction 0.5
   variable small_stage_cell BUFx2_ASAP7_75t_R
   variable stage_cell BUFx4f_ASAP7_75t_R
   variable leaf_cell BUFx12f_ASAP7_75t_SL
@@ -75,8 +78,17 @@ proc eco_clock::centroid {insts} {
   return [list [ord::dbu_to_microns [expr {round($x / $n)}]] [ord::dbu_to_microns [expr {round($y / $n)}]]]
 }
 
-# One buffer between a clock net and some of its flops, placed at their centroid; returns the new net.
-proc eco_clock::buffer_loads {net insts cell} {
+# A point on the way from a net's driver to the centroid of some of its flops
+proc eco_clock::toward {net insts fraction} {
+  lassign [centroid $insts] x y
+  set box [[[driver $net] getInst] getBBox]
+  set driver_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set driver_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [list [expr {$driver_x + $fraction * ($x - $driver_x)}] [expr {$driver_y + $fraction * ($y - $driver_y)}]]
+}
+
+# One buffer between a clock net and some of its flops, at the given place; returns the new net.
+proc eco_clock::buffer_loads {net insts cell location} {
   variable count
   set pins {}
   foreach inst $insts {
@@ -86,7 +98,7 @@ proc eco_clock::buffer_loads {net insts cell} {
   set first [lindex $insts 0]
   set old_net [[$first findITerm CLK] getNet]
   insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
-    -location [centroid $insts] -buffer_name $name -net_name ${name}_net
+    -location $location -buffer_name $name -net_name ${name}_net
   # With one load the tool ignores the names: find the buffer as the new driver of the first load.
   set new_net [[$first findITerm CLK] getNet]
   set output [driver $new_net]
@@ -118,12 +130,13 @@ proc eco_clock::run {} {
   variable early_gap
   variable early_rounds
   variable leaf_slew_limit
+  variable far_fraction
   variable small_stage_cell
   variable stage_cell
   variable leaf_cell
   set block [ord::get_db_block]
 
-  # flops with a slow clock edge: a buffer beside them
+  # flops with a slow clock edge: a buffer halfway along their wire
   set pins [flop_pins]
   report $pins "before"
   set slow [dict create]
@@ -135,13 +148,14 @@ proc eco_clock::run {} {
   }
   set split 0
   dict for {net_name insts} $slow {
-    buffer_loads [$block findNet $net_name] $insts $leaf_cell
+    set net [$block findNet $net_name]
+    buffer_loads $net $insts $leaf_cell [toward $net $insts $far_fraction]
     incr split [llength $insts]
   }
-  puts "eco clock: [llength [dict keys $slow]] nets, $split flops with a slow clock edge given a buffer beside them"
+  puts "eco clock: [llength [dict keys $slow]] nets, $split flops with a slow clock edge given a buffer halfway"
 
-  # early flops: a stage a round. New nets have no extracted parasitics, so a round reads the new
-  # stages a little early, and the next round may add one more.
+  # early flops: a stage a round. New nets carry placement estimates, not extracted parasitics, so a
+  # round may read its stages a little early, and the next round may add one more.
   for {set round 1} {$round <= $early_rounds} {incr round} {
     set pins [flop_pins]
     set mean [mean_arrival $pins]
@@ -158,7 +172,7 @@ proc eco_clock::run {} {
     set moved 0
     dict for {net_name insts} $early {
       set cell [expr {[llength $insts] <= 4 ? $small_stage_cell : $stage_cell}]
-      buffer_loads [$block findNet $net_name] $insts $cell
+      buffer_loads [$block findNet $net_name] $insts $cell [centroid $insts]
       incr moved [llength $insts]
     }
     puts "eco clock: round $round: [dict size $early] nets, $moved flops more than $early_gap ps early given a stage"
