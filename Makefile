@@ -112,30 +112,40 @@ $(REPORTS)/5_1_grt_checks.txt: $(RESULTS)/5_1_grt.odb flow/report_timing.tcl
 	$(call stage_checks,$(RESULTS)/5_1_grt.odb,5_1_grt,,$(RESULTS)/5_1_grt.spef)
 
 # detailed route and filler cells
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_route.done
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.done: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
 
 # density fill, final database, netlist, DEF and extracted SPEF, then the GDS
 final: $(RESULTS)/6_final.odb $(REPORTS)/6_final_checks.txt
 
-# ECO on the routed database: repair on its extracted parasitics and an incremental route, written back
-# as 5_route.odb, the flow's input to the final stage. Its input is the router's own output
-# (5_3_fillcell.odb, which the flow copies to 5_route.odb), so the stage can run again.
-eco: $(RESULTS)/5_eco.done
+# ECO on the routed database in two rounds, each a repair on extracted parasitics and an incremental
+# route. The first also mends the clock tree and starts from the router's own output (5_3_fillcell.odb),
+# so the stage can run again. The second repairs what the first round's route left, and writes
+# 5_route.odb, the flow's input to the final stage.
+eco: $(RESULTS)/5_eco2.done
 
-$(RESULTS)/5_eco.done: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_clock.tcl flow/extract.tcl $(CONSTRAINTS)
+$(RESULTS)/5_eco.done: $(RESULTS)/5_route.done flow/eco.tcl flow/eco_clock.tcl flow/extract.tcl $(CONSTRAINTS)
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route_before_eco.odb
 	MINYAR_DB=$(RESULTS)/5_route_before_eco.odb MINYAR_SPEF=$(RESULTS)/5_route.spef \
 		$(OPENROAD) -log $(LOGS)/5_4_extract.log flow/extract.tcl
 	MINYAR_DB=$(RESULTS)/5_route_before_eco.odb MINYAR_SDC=constraints/minyar_ce_func.sdc \
-		MINYAR_SPEF=$(RESULTS)/5_route.spef MINYAR_OUTPUT=$(RESULTS)/5_route.odb \
+		MINYAR_SPEF=$(RESULTS)/5_route.spef MINYAR_OUTPUT=$(RESULTS)/5_route_eco1.odb MINYAR_ECO_CLOCK=1 \
 		$(OPENROAD) -log $(LOGS)/5_5_eco.log flow/eco.tcl
 	touch $@
 
+$(RESULTS)/5_eco2.done: $(RESULTS)/5_eco.done
+	MINYAR_DB=$(RESULTS)/5_route_eco1.odb MINYAR_SPEF=$(RESULTS)/5_route_eco1.spef \
+		$(OPENROAD) -log $(LOGS)/5_7_extract.log flow/extract.tcl
+	MINYAR_DB=$(RESULTS)/5_route_eco1.odb MINYAR_SDC=constraints/minyar_ce_func.sdc \
+		MINYAR_SPEF=$(RESULTS)/5_route_eco1.spef MINYAR_OUTPUT=$(RESULTS)/5_route.odb MINYAR_ECO_CLOCK=0 \
+		$(OPENROAD) -log $(LOGS)/5_8_eco.log flow/eco.tcl
+	touch $@
+
 # register names of the RTL on the packed CORDIC tag pipeline, written back as 5_route.odb
-$(RESULTS)/5_names.done: $(RESULTS)/5_eco.done flow/register_names.tcl
+$(RESULTS)/5_names.done: $(RESULTS)/5_eco2.done flow/register_names.tcl
 	MINYAR_DB=$(RESULTS)/5_route.odb $(OPENROAD) -log $(LOGS)/5_6_names.log flow/register_names.tcl
 	touch $@
 

@@ -1,5 +1,6 @@
 # ECO on the routed database: slew, setup and hold repair on extracted parasitics, then incremental routing
 # Run: MINYAR_DB=5_route.odb MINYAR_SDC=constraints/minyar_ce_func.sdc MINYAR_SPEF=6_final.spef MINYAR_OUTPUT=eco.odb
+#      MINYAR_ECO_CLOCK=1
 #      openroad -threads 8 -no_init -exit flow/eco.tcl
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -53,7 +54,10 @@ set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
 global_route -start_incremental
 
-eco_clock::run
+# first round only
+if {$::env(MINYAR_ECO_CLOCK)} {
+  eco_clock::run
+}
 
 # Margins from run 006: sign-off read setup 3.5 ps and hold 9.5 ps worse than this repair did, and
 # three scan-enable pins 0.4 ps over the slew limit; the second slew pass takes the hold buffers' load.
