@@ -27,6 +27,10 @@ foreach net [$block getNets] {
   }
 }
 
+# Fillers go before the parasitics are estimated: removed after, they left the estimator in a state
+# that repair_design refused (EST-0104) in the second ECO round of run 008.
+remove_fillers
+
 set ::clock_tree_built 1
 read_sdc $::env(MINYAR_SDC)
 set_propagated_clock [all_clocks]
@@ -40,8 +44,6 @@ read_spef -corner slow $::env(MINYAR_SPEF)
 read_spef -corner fast $::env(MINYAR_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-remove_fillers
 
 # cells as routed, with their masters
 set routed_masters [dict create]
