@@ -1595,6 +1595,96 @@ module minyar_ce_tb;
     done_enable = 1;
   endtask
 
+  // A register-domain reset cuts a sequence read that pass 1 holds in the core, and a write and then a
+  // read of one word queue behind it, so the read must return the new word. Pass 1 holds the read past
+  // the reset only at NUM_CMUL = 4, where it reads the memory in every cycle.
+  task automatic sweep_half_reset_on_held_read();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] cut_value;
+    logic [31:0] value;
+    logic [1:0] cut_response;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit cut_ok;
+    bit write_ok;
+    bit read_ok;
+    int word;
+    int held;
+    int attempts;
+    int n;
+    longint start;
+    longint write_taken;
+    longint write_wait;
+
+    word = 65;
+    old_value = case_sequence[word];
+    new_value = ~old_value;
+    held = 0;
+    attempts = 0;
+    for (int offset = 1100; offset <= 1400; offset += 50) begin
+      wait_idle();
+      send_pair(attempts % case_pair_count, 0, n);
+      sample_idle();
+      wait_tracked();
+      if (offered_result[n] != ADMITTED)
+        fail("held sequence read: a pair offered to an idle block was dropped");
+
+      // The estimate in the engine is inverted with the reset values of DET_FLOOR and COEF_SHIFT.
+      done_enable = 0;
+      for (int e = done_seen; e < est_formed; e++)
+        est_done_wanted[e] = 0;
+      for (int e = out_est; e < est_formed; e++)
+        est_data_known[e] = 0;
+
+      wait_until_cycle(offered_last[n] + offset);
+      fork
+        axil.read(SEQUENCE + 12'(4 * (word + 1)), cut_value, cut_response, cut_ok);
+        begin
+          wait_cycles(8);
+          axil.reserve(1, 0);
+          pulse_resets(0, 1);
+          axil.reserve(0, 1);
+          start = axil.half_cycle;
+          fork
+            axil.write(SEQUENCE + 12'(4 * word), new_value, 4'hF, write_response, write_ok, 1);
+            begin
+              wait (axil.write_address_taken_at >= start && axil.write_data_taken_at >= start);
+              @(posedge clk_half);
+              @(negedge clk_core);
+              axil.read(SEQUENCE + 12'(4 * word), value, read_response, read_ok, 0, 1);
+            end
+          join
+          axil.release_reservation();
+        end
+      join
+
+      if (!write_ok || !read_ok || write_response != OKAY || read_response != OKAY)
+        fail($sformatf("held sequence read at offset %0d: write (ok %0d, response %b) or read (ok %0d, response %b) after the register reset failed",
+                       offset, write_ok, write_response, read_ok, read_response));
+      write_taken = (axil.write_address_taken_at > axil.write_data_taken_at) ? axil.write_address_taken_at
+                                                                              : axil.write_data_taken_at;
+      write_wait = axil.write_response_at - write_taken;
+      if (axil.read_address_taken_at <= write_taken)
+        fail("bench: the read was taken with or before the write");
+      if (value !== new_value)
+        fail($sformatf("sequence word %0d: read taken %0d clk_half cycles after its write returned 0x%08h, expected the written 0x%08h (write waited %0d cycles)",
+                       word, axil.read_address_taken_at - write_taken, value, new_value, write_wait));
+      if (write_wait > 16 && axil.read_address_taken_at < axil.write_response_at)
+        held++;
+      attempts++;
+
+      write_register(SEQUENCE + 12'(4 * word), old_value);
+      end_half_reset();
+      program_after_half_reset();
+      done_enable = 1;
+    end
+    if (num_cmul == 4 && held == 0)
+      fail("held sequence read: no write waited behind a read held by pass 1");
+    note($sformatf("register reset on a sequence read during pass 1: %0d of %0d writes waited behind the held read",
+                   held, attempts));
+  endtask
+
   task automatic check_registers_kept();
     check_register(CTRL, CTRL_ENABLE | CTRL_CONTINUOUS, "CTRL kept over a core reset");
     check_register(REPEATS, 32'(case_repeats), "REPEATS kept over a core reset");
@@ -1681,6 +1771,7 @@ module minyar_ce_tb;
     note("register reset in traffic: estimates match afterwards");
 
     sweep_half_reset_on_sequence();
+    sweep_half_reset_on_held_read();
 
     // Both resets together
     random_traffic(2000 + random_below(6000));
@@ -1796,7 +1887,7 @@ module minyar_ce_tb;
   endtask
 
   // Stalls: coef_ready held low from the last beats of an estimate, so that the next inversion
-  // fills the queue and the bin unit stalls in the pass 1 that follows it
+  // fills the queue and stalls at its end
   task automatic test_stalls();
     bit stop_offers;
     setup_case("channels_r1");
