@@ -11,24 +11,26 @@ hooks.
 
 ![Routed Minyar-CE, 179 x 233 um core](doc/images/routed.png)
 
-The picture is the final database of run 007, drawn from its DEF (cells and
+The picture is the final database of run 008, drawn from its DEF (cells and
 fill in green, macros in cyan). Samples enter on the west edge and
 coefficients leave on the east edge.
 
 ## Status
 
-The design is **not signed off**. Run 007 rebuilt it with `make signoff`
-from a clean checkout (commit 2171036 through detailed routing, the ECO and
-the stages after it from f049377, pulled into the same clone, with the RTL
-of d0a0316). A whole `signoff run` in both modes at SS, TT and FF passes
-every layout, deck, power, IR drop, structure, crossing, clock, equivalence,
-netlist-to-RTL and gate-level check, and meets setup at every corner. It
-misses hold by up to 13.9 ps at FF on 10 endpoints behind clock buffers
-that the ECO added, and 5 data pins are over the 320 ps slew limit (worst
-385.7 ps). The own clock check misses insertion (374.7 ps at SS) and skew
-(83.5 ps at SS). Every sign-off miss is listed in `signoff/pending` with
-its figure, and `runs/007_make_signoff.rst` is the record. `NUM_CMUL` is 2:
-the reason is in `runs/001_sizing.rst`.
+The design is **not signed off**. Run 008 is the latest: the routed
+database of run 007 (itself built by `make signoff` from a clean checkout)
+with the ECO run again in two rounds, at commits 96e9c10, 7046441 and
+97866f6 in the same clone, then the final stage, GDS, views, `signoff run`
+and the own checks. Sign-off in both modes at SS, TT and FF meets setup
+(+9.4 ps at SS) and hold (+5.6 ps at FF) and passes every slew,
+capacitance, layout, deck, power, IR drop, structure, crossing,
+equivalence, netlist-to-RTL and gate-level check. It misses the flop clock
+slew at TT on 3 clock pins (71.3 ps against 60), behind far-flop buffers of
+the ECO. The own clock check misses insertion (375.1 ps at SS) and skew
+(84.3 ps at SS), and 12 of 19 macros lead their registers by 40 to 60 ps
+at FF. Every miss is listed in `signoff/pending` with its figure, and
+`runs/008_eco_rounds.rst` is the record. `NUM_CMUL` is 2: the reason is in
+`runs/001_sizing.rst`.
 
 **RTL freeze** is declared at commit d0a0316 (the RTL of run 005). A later
 change to `rtl/` needs a reason from a report, a review or a failing test.
@@ -43,17 +45,17 @@ change to `rtl/` needs a reason from a report, a review or a failing test.
 | Starting utilization | 52% | 52.00% (core 178.3 x 231.7 um) | `make floorplan`, run 005 |
 | Outline aspect, north-south over east-west | 1.3 | 1.300 | `make floorplan`, run 005 |
 | Setup at SS, placed, ideal clocks | WNS >= -50 ps at placement | -30.4 ps, 6 endpoints | `make place`, run 005 |
-| Setup at SS / hold at FF, routed, sign-off | 0 | +6.4 ps / -13.9 ps (10 endpoints, missed) | `signoff run`, run 007 |
-| Data pins over the slew limit | 0 | 5, worst 385.7 ps (missed) | `signoff run`, run 007 |
-| Flop clock slew at TT, port register skew | 60 ps, 50 ps | met | `signoff run`, run 007 |
-| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 007 |
-| Static IR drop at SS, workload power | 3% | 1.54% at 145.5 mW | `signoff run`, run 007 |
-| Clock insertion at SS, skew across both clocks | 350 ps, 80 ps | 374.7 ps, 83.5 ps (missed); 261.0 ps, 60.3 ps at FF | `scripts/check_clocks.tcl`, run 007 |
-| clk_half to clk_core hold at FF | 0 | +12.8 ps | `scripts/check_clocks.tcl`, run 007 |
-| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 12 of 19 in the window (missed), 33.3 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 007 |
-| Hold buffers, share of cell area | 10% | 3.42% | `scripts/check_cells.tcl`, run 007 |
-| SLVT share of cells | 28% | 8.23% | `scripts/check_cells.tcl`, run 007 |
-| Scan chains | 16, one domain each | 16 of 16 shifted (11,861 flops) | `scripts/scan_shift_sim.tcl`, run 007 |
+| Setup at SS / hold at FF, routed, sign-off | 0 | +9.4 ps / +5.6 ps | `signoff run`, run 008 |
+| Data pins over the slew limit | 0 | 0 | `signoff run`, run 008 |
+| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 71.3 ps on 3 pins (missed), met | `signoff run`, run 008 |
+| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 008 |
+| Static IR drop at SS, workload power | 3% | 1.54% at 145.5 mW | `signoff run`, run 008 |
+| Clock insertion at SS, skew across both clocks | 350 ps, 80 ps | 375.1 ps, 84.3 ps (missed); 260.4 ps, 60.4 ps at FF | `scripts/check_clocks.tcl`, run 008 |
+| clk_half to clk_core hold at FF | 0 | +13.1 ps | `scripts/check_clocks.tcl`, run 008 |
+| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 12 of 19 in the window (missed), 33.3 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 008 |
+| Hold buffers, share of cell area | 10% | 3.46% | `scripts/check_cells.tcl`, run 008 |
+| SLVT share of cells | 28% | 8.23% | `scripts/check_cells.tcl`, run 008 |
+| Scan chains | 16, one domain each | 16 of 16 shifted (11,861 flops) | `scripts/scan_shift_sim.tcl`, run 008 |
 
 ## Building
 
