@@ -162,3 +162,8 @@ passed (hold buffers 3.46%, SLVT 8.23%), the floorplan check passed, and
 the macro clock table equalled ``doc/macro_clocks.rst`` (run 007) within
 its tolerance of 5 ps, with 12 of 19 macros in the lead window at FF. The
 clock check failed on insertion and skew as in the table.
+
+``runs/signoff.csv`` was then written by ``signoff run signoff/minyar_ce.toml
+--record`` on the same database, so the record check compares later runs
+with these figures. That run passed the same 26 checks, and record failed
+only on its own pending row, which is now removed.
