@@ -9,17 +9,18 @@
 #  - registers 35 to 40 ps after the mean, behind branch buffers that drive a dozen leaf buffers over
 #    long wires, which set the insertion delay.
 # Early registers get buffers of their own, a stage a round until none is more than 35 ps before the mean
-# (at most three rounds), and far registers a buffer halfway along their wire. Beside the registers, as in
-# run 007, the buffer added its own delay to the whole wire's and set the insertion delay (374.7 ps at
-# SS); halfway, each half of the wire has a quarter of its delay. Data repair follows, with hold repair
-# for the registers moved later. The latest registers are left as they are: the next size up of their
-# branch buffers moved them by less than 1 ps in a trial on the run 005 database.
+# (at most three rounds), and far registers a buffer beside them, at their centroid. Run 008 put that
+# buffer halfway along the wire instead: insertion stayed at 375.1 ps at SS, and three registers behind
+# it had 71.3 ps of clock slew at TT, over the limit of 60. Beside the registers (run 007) none was over.
+# Data repair follows, with hold repair for the registers moved later. The latest registers are left as
+# they are: the next size up of their branch buffers moved them by less than 1 ps in a trial on the
+# run 005 database.
 
 namespace eval eco_clock {
   variable early_gap 35.0
   variable early_rounds 3
   variable leaf_slew_limit 50.0
-  variable far_fraction 0.5
+  variable far_fraction 1.0
   variable small_stage_cell BUFx2_ASAP7_75t_R
   variable stage_cell BUFx4f_ASAP7_75t_R
   variable leaf_cell BUFx12f_ASAP7_75t_SL
@@ -136,7 +137,7 @@ proc eco_clock::run {} {
   variable leaf_cell
   set block [ord::get_db_block]
 
-  # flops with a slow clock edge: a buffer halfway along their wire
+  # flops with a slow clock edge: a buffer beside them
   set pins [flop_pins]
   report $pins "before"
   set slow [dict create]
@@ -152,7 +153,7 @@ proc eco_clock::run {} {
     buffer_loads $net $insts $leaf_cell [toward $net $insts $far_fraction]
     incr split [llength $insts]
   }
-  puts "eco clock: [llength [dict keys $slow]] nets, $split flops with a slow clock edge given a buffer halfway"
+  puts "eco clock: [llength [dict keys $slow]] nets, $split flops with a slow clock edge given a buffer of their own"
 
   # early flops: a stage a round. New nets carry placement estimates, not extracted parasitics, so a
   # round may read its stages a little early, and the next round may add one more.
