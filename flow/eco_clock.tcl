@@ -12,15 +12,21 @@
 # (at most three rounds), and far registers a buffer beside them, at their centroid. Run 008 put that
 # buffer halfway along the wire instead: insertion stayed at 375.1 ps at SS, and three registers behind
 # it had 71.3 ps of clock slew at TT, over the limit of 60. Beside the registers (run 007) none was over.
-# Data repair follows, with hold repair for the registers moved later. The latest registers are left as
-# they are: the next size up of their branch buffers moved them by less than 1 ps in a trial on the
-# run 005 database.
+# Where the new buffer leaves a group more than 20 ps after the mean, it takes the place of the leaf
+# buffer and is fed from the net above it. On the routed database of run 007, in an ECO session of our
+# own, that read the two u_normalize.u_out groups at 317.5 and 315.6 ps instead of 370.8 and 372.9 ps,
+# and three u_cmul.u_operand groups at 299.3 to 303.3 ps instead of 345.9 to 351.1 ps, against a mean
+# of 317.6 ps (without the parent's new wire, see below). The latest flop was then
+# u_control.seq_wdata[31] at 359.1 ps, behind no far-flop buffer. Data repair follows, with hold
+# repair for the registers moved. The latest registers are left as they are: the next size up of their
+# branch buffers moved them by less than 1 ps in a trial on the run 005 database.
 
 namespace eval eco_clock {
   variable early_gap 35.0
   variable early_rounds 3
   variable leaf_slew_limit 50.0
   variable far_fraction 1.0
+  variable late_gap 20.0
   variable small_stage_cell BUFx2_ASAP7_75t_R
   variable stage_cell BUFx4f_ASAP7_75t_R
   variable leaf_cell BUFx12f_ASAP7_75t_SL
@@ -113,6 +119,31 @@ proc eco_clock::buffer_loads {net insts cell location} {
   return $new_net
 }
 
+proc eco_clock::input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  utl::error FLW 974 "[$inst getName] has no input net."
+}
+
+proc eco_clock::group_arrivals {insts} {
+  set arrivals {}
+  foreach inst $insts {
+    lappend arrivals [expr {[get_property [sta_pin [$inst findITerm CLK]] arrival_max_rise] * 1.0}]
+  }
+  return [lsort -real $arrivals]
+}
+
+proc eco_clock::group_latest {insts} {
+  return [lindex [group_arrivals $insts] end]
+}
+
+proc eco_clock::group_earliest {insts} {
+  return [lindex [group_arrivals $insts] 0]
+}
+
 proc eco_clock::mean_arrival {pins} {
   set total 0.0
   foreach row $pins {
@@ -132,6 +163,7 @@ proc eco_clock::run {} {
   variable early_rounds
   variable leaf_slew_limit
   variable far_fraction
+  variable late_gap
   variable small_stage_cell
   variable stage_cell
   variable leaf_cell
@@ -147,13 +179,42 @@ proc eco_clock::run {} {
       dict lappend slow [[[$inst findITerm CLK] getNet] getName] $inst
     }
   }
+  set mean [mean_arrival $pins]
   set split 0
+  set lifted 0
   dict for {net_name insts} $slow {
     set net [$block findNet $net_name]
-    buffer_loads $net $insts $leaf_cell [toward $net $insts $far_fraction]
+    set new_net [buffer_loads $net $insts $leaf_cell [toward $net $insts $far_fraction]]
     incr split [llength $insts]
+
+    # A group that the buffer makes late is fed from the net above its leaf buffer instead, unless
+    # that makes it early or leaves the leaf buffer without loads. The parent net's SPEF has no node
+    # for the new pin, so the lifted arrival is read without the parent's extra wire, a few ps early.
+    set late [group_latest $insts]
+    if {$late - $mean <= $late_gap} {
+      continue
+    }
+    set input [[[driver $new_net] getInst] findITerm A]
+    set parent [input_net [[driver $net] getInst]]
+    $input disconnect
+    $input connect $parent
+    set lifted_late [group_latest $insts]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0 || $mean - [group_earliest $insts] > $early_gap} {
+      $input disconnect
+      $input connect $net
+      continue
+    }
+    puts [format "eco clock: %d flops of %s fed from %s, latest %.1f ps, %.1f ps with the leaf buffer" \
+      [llength $insts] $net_name [$parent getName] $lifted_late $late]
+    incr lifted [llength $insts]
   }
-  puts "eco clock: [llength [dict keys $slow]] nets, $split flops with a slow clock edge given a buffer of their own"
+  puts "eco clock: [llength [dict keys $slow]] nets, $split flops with a slow clock edge given a buffer of their own, $lifted of them fed from the net above"
 
   # early flops: a stage a round. New nets carry placement estimates, not extracted parasitics, so a
   # round may read its stages a little early, and the next round may add one more.
