@@ -30,6 +30,10 @@ namespace eval eco_clock {
   variable small_stage_cell BUFx2_ASAP7_75t_R
   variable stage_cell BUFx4f_ASAP7_75t_R
   variable leaf_cell BUFx12f_ASAP7_75t_SL
+  variable lead_low 40.0
+  variable lead_high 60.0
+  variable lead_stage_cell BUFx12f_ASAP7_75t_R
+  variable lead_stages 3
   variable count 0
 }
 
@@ -158,6 +162,167 @@ proc eco_clock::report {pins label} {
     [lindex $sorted 0 1] [lindex $sorted end 1] [mean_arrival $pins]]
 }
 
+# Clock pins of a macro, as STA pins
+proc eco_clock::macro_clock_pins {name} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $pin lib_pin_name] in {clk rclk wclk}} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Clock pins of the flops that start a path into a macro's inputs or end a path from its outputs
+proc eco_clock::macro_neighbour_pins {name clock_pins} {
+  set cell [get_cells $name]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {$pin ni $clock_pins} {
+      lappend inputs $pin
+    }
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set result [dict create]
+  foreach other [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+      [get_fanout -from $outputs -endpoints_only -only_cells -flat]] {
+    if {[regexp {^(DFF|SDF)} [get_property $other ref_name]]} {
+      dict set result [get_full_name $other]/CLK [get_pins [get_full_name $other]/CLK]
+    }
+  }
+  return [dict values $result]
+}
+
+proc eco_clock::early_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# How far a macro's clock leads its neighbouring registers at the fast corner, midway between early
+# and late arrival as doc/macro_clocks.rst reads it. This session holds two corners, so only the early
+# arrival is the fast corner's; every clock delay carries the derates of the constraints (0.95 early,
+# 1.05 late), so the midway lead is the early lead times (1 + 1.05 / 0.95) / 2.
+proc eco_clock::macro_lead {name clock_pins neighbours} {
+  return [expr {([early_mean $neighbours] - [early_mean $clock_pins]) * (1.0 + 1.05 / 0.95) / 2.0}]
+}
+
+# The worst lead among the macros whose lead moved from the one recorded, and the given lead
+proc eco_clock::moved_worst {macros leads lead} {
+  set worst $lead
+  dict for {other data} $macros {
+    set other_lead [macro_lead $other {*}$data]
+    if {abs($other_lead - [dict get $leads $other]) > 0.5} {
+      set worst [expr {max($worst, $other_lead)}]
+    }
+  }
+  return $worst
+}
+
+# Macro clock lead: the branch built after the tree aims at 50 ps at FF, but the route and the clock
+# step move it. In run 008 seven of the 19 macros led by 36.4 to 82.2 ps, outside 40 to 60 ps. A macro
+# that leads by more than 60 ps gets a stage between its branch and its clock pins, up to three. One
+# that leads by less than 40 ps gets its branch buffers in SLVT, up to the first net that clocks a
+# register, if no macro that this moves then leads by more than 60 ps. Changes of connection are
+# avoided here: a net whose pins change loses its extracted parasitics in this session, and readings
+# after it are not to be trusted (a trial fed a branch from the net above its tap and back, and the
+# next reading was 35 ps off). On the run 007 route, in an ECO session of our own, the step read 17 of
+# the 19 macros in the window; u_average_mem_4 and u_capture_mem_0 rose from 34.3 and 34.6 ps to
+# 38.0 and 37.4 ps in SLVT; a BUFx24 in place of their branch buffer did not pass the rule above.
+proc eco_clock::macro_leads {} {
+  variable lead_low
+  variable lead_high
+  variable lead_stage_cell
+  variable lead_stages
+  variable count
+  set block [ord::get_db_block]
+  set macros [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set name [$inst getName]
+      set clock_pins [macro_clock_pins $name]
+      set neighbours [macro_neighbour_pins $name $clock_pins]
+      if {[llength $clock_pins] == 0 || [llength $neighbours] == 0} {
+        utl::error FLW 975 "Macro $name has no clock pin or no neighbouring register."
+      }
+      dict set macros $name [list $clock_pins $neighbours]
+    }
+  }
+  foreach name [lsort [dict keys $macros]] {
+    lassign [dict get $macros $name] clock_pins neighbours
+    set lead [macro_lead $name $clock_pins $neighbours]
+    set before $lead
+    set action "kept"
+    set stages 0
+    while {$lead > $lead_high && $stages < $lead_stages} {
+      set by_net [dict create]
+      foreach pin $clock_pins {
+        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+      dict for {net_name pins} $by_net {
+        set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+        set x [expr {[ord::dbu_to_microns [$box xMin]] - 4.0}]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set buffer_name eco_macro_clock_[incr count]
+        insert_buffer -net $net_name -load_pins $pins -buffer_cell $lead_stage_cell \
+          -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
+      }
+      incr stages
+      set lead [macro_lead $name $clock_pins $neighbours]
+      set action "$stages stages"
+    }
+    if {$lead < $lead_low} {
+      set leads [dict create]
+      dict for {other data} $macros {
+        dict set leads $other [macro_lead $other {*}$data]
+      }
+      set macro_inst [$block findInst $name]
+      set swapped {}
+      set net [sta::sta_to_db_net [get_nets -of_objects [lindex $clock_pins 0]]]
+      set from $macro_inst
+      while {$net ne "NULL"} {
+        # only nets whose loads are macros or the buffer just swapped belong to the branch
+        set foreign 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] && [$iterm getInst] ne $from} {
+            incr foreign
+          }
+        }
+        set driver [driver $net]
+        if {$foreign > 0 || $driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF\S+_ASAP7_75t_)(R|L)$} $master -> stem]} {
+          break
+        }
+        lappend swapped [list $inst $master]
+        $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+        set from $inst
+        set net [[$inst findITerm A] getNet]
+      }
+      if {[llength $swapped] > 0} {
+        set faster [macro_lead $name $clock_pins $neighbours]
+        set worst [moved_worst $macros $leads $faster]
+        if {$faster > $lead && $worst <= $lead_high} {
+          set lead $faster
+          set action "[llength $swapped] branch buffers in SLVT"
+        } else {
+          foreach entry $swapped {
+            lassign $entry inst master
+            $inst swapMaster [[ord::get_db] findMaster $master]
+          }
+          set action "buffers kept (in SLVT: [format %.1f $faster] ps, worst macro [format %.1f $worst] ps)"
+        }
+      }
+    }
+    puts [format "eco clock: macro %s leads %.1f ps at FF, %.1f ps before, %s" $name $lead $before $action]
+  }
+}
+
 proc eco_clock::run {} {
   variable early_gap
   variable early_rounds
@@ -240,4 +405,5 @@ proc eco_clock::run {} {
     puts "eco clock: round $round: [dict size $early] nets, $moved flops more than $early_gap ps early given a stage"
   }
   report [flop_pins] "after"
+  macro_leads
 }
