@@ -100,11 +100,13 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
        corner, against 80 ps of skew.
      - high
      - Both trees are built to one insertion target and balanced together.
-     - ``scripts/check_clocks.tcl`` on the routed database, runs 005, 007
-       and 008
-     - fails: insertion 375.1 ps and skew 84.3 ps at SS in run 008 (the
-       ECO's clock step took skew from 101.7 ps and made the latest flops
-       later), 260.4 ps and 60.4 ps at FF
+     - ``scripts/check_clocks.tcl`` on the routed database, runs 005, 007,
+       008 and 009
+     - fails on insertion: 359.3 ps at SS in run 009 (260.4 ps at FF), set
+       by the ungated register tree behind six delay buffers of the tree
+       builder; skew 70.2 ps at SS and 60.8 ps at FF passes. The flow
+       places only a root buffer at each clock pin: the scripted trunk of
+       the plan is not built yet (``runs/009_make_signoff.rst``)
    * - R11
      - The macro clock pins (800 fF in all) on a leaf buffer break the clock
        slew, and without an offset every macro input misses hold at the fast
@@ -112,17 +114,20 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - high
      - A macro branch two levels above the leaves, one strong buffer for each
        macro group, leading by 40 to 60 ps.
-     - ``doc/macro_clocks.rst`` and the clock check, runs 007 and 008
-     - fails: 12 of 19 macros in the lead window at FF in run 008 (the
-       other seven lead by 36.4 to 82.2 ps), macro clock slew 33.3 ps at TT,
-       every macro path meets hold
+     - ``doc/macro_clocks.rst`` and the clock check, runs 007, 008 and 009
+     - fails: 16 of 19 macros in the lead window at FF in run 009, after
+       the ECO's macro lead step (the other three lead by 60.2 to 62.6 ps),
+       macro clock slew 55.6 ps at TT, every macro path meets setup and
+       hold
    * - R12
      - A hand-built lower tree leaves gated branches unbalanced (84 ps of
        skew with 72 gates).
      - medium
      - Only the trunk and branch points are placed by script.
-     - ``scripts/check_clocks.tcl``, runs 005, 007 and 008
-     - fails: 84.3 ps of skew at SS in run 008, 60.4 ps at FF
+     - ``scripts/check_clocks.tcl`` and ``signoff run``, runs 005, 007, 008
+       and 009
+     - passes in run 009: 70.2 ps of skew at SS, 60.8 ps at FF; the tree
+       builder builds and pads every gated net below the root buffers
    * - R13
      - The first band table left 0.3 to 1.75 um between macro pin edges and
        their logic.

@@ -17,4 +17,5 @@ Run   What                        Stage       WNS (ps)   TNS (ps)    Hold  Overf
 006   ECO on the routed run 005   final       +1.6       0           -4.5  0         0    --
 007   make signoff, clock ECO     final       +6.4       0           -13.9 0         0    13,756 um2
 008   ECO in two rounds           final       +9.4       0           +5.6  0         0    13,768 um2
+009   make signoff, signed off    final       +7.0       0           +5.6  0         0    13,775 um2
 ====  ==========================  ==========  =========  ==========  ====  ========  ===  ===========

@@ -11,26 +11,25 @@ hooks.
 
 ![Routed Minyar-CE, 179 x 233 um core](doc/images/routed.png)
 
-The picture is the final database of run 008, drawn from its DEF (cells and
+The picture is the final database of run 009, drawn from its DEF (cells and
 fill in green, macros in cyan). Samples enter on the west edge and
 coefficients leave on the east edge.
 
 ## Status
 
-The design is **not signed off**. Run 008 is the latest: the routed
-database of run 007 (itself built by `make signoff` from a clean checkout)
-with the ECO run again in two rounds, at commits 96e9c10, 7046441 and
-97866f6 in the same clone, then the final stage, GDS, views, `signoff run`
-and the own checks. Sign-off in both modes at SS, TT and FF meets setup
-(+9.4 ps at SS) and hold (+5.6 ps at FF) and passes every slew,
-capacitance, layout, deck, power, IR drop, structure, crossing,
-equivalence, netlist-to-RTL and gate-level check. It misses the flop clock
-slew at TT on 3 clock pins (71.3 ps against 60), behind far-flop buffers of
-the ECO. The own clock check misses insertion (375.1 ps at SS) and skew
-(84.3 ps at SS), and 12 of 19 macros lead their registers by 40 to 60 ps
-at FF. Every miss is listed in `signoff/pending` with its figure, and
-`runs/008_eco_rounds.rst` is the record. `NUM_CMUL` is 2: the reason is in
-`runs/001_sizing.rst`.
+The design is **signed off** by `signoff run`, with two of the plan's own
+clock targets missed. Run 009 is the latest: one `make signoff` from a
+clean checkout of commit 24f39b5 (see `runs/009_make_signoff.rst` for how
+the clone was brought there), from synthesis to the own checks. Its
+sign-off in both modes at SS, TT and FF gave **SIGNOFF PASS** with 28
+checks passed. Setup is +7.0 ps at SS, hold +5.6 ps at FF, and flop clock
+slew 51.9 ps at TT. Every slew, capacitance, layout, deck, power, IR drop,
+structure, crossing, equivalence, netlist-to-RTL and gate-level check
+passes. The own clock check misses insertion (359.3 ps at SS against 350)
+and meets skew (70.2 ps at SS). 16 of 19 macros lead their registers by 40
+to 60 ps at FF, and the other three by 60.2 to 62.6 ps. Both misses are
+listed in `signoff/pending` with their figures. `NUM_CMUL` is 2: the
+reason is in `runs/001_sizing.rst`.
 
 **RTL freeze** is declared at commit d0a0316 (the RTL of run 005). A later
 change to `rtl/` needs a reason from a report, a review or a failing test.
@@ -45,17 +44,17 @@ change to `rtl/` needs a reason from a report, a review or a failing test.
 | Starting utilization | 52% | 52.00% (core 178.3 x 231.7 um) | `make floorplan`, run 005 |
 | Outline aspect, north-south over east-west | 1.3 | 1.300 | `make floorplan`, run 005 |
 | Setup at SS, placed, ideal clocks | WNS >= -50 ps at placement | -30.4 ps, 6 endpoints | `make place`, run 005 |
-| Setup at SS / hold at FF, routed, sign-off | 0 | +9.4 ps / +5.6 ps | `signoff run`, run 008 |
-| Data pins over the slew limit | 0 | 0 | `signoff run`, run 008 |
-| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 71.3 ps on 3 pins (missed), met | `signoff run`, run 008 |
-| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 008 |
-| Static IR drop at SS, workload power | 3% | 1.54% at 145.5 mW | `signoff run`, run 008 |
-| Clock insertion at SS, skew across both clocks | 350 ps, 80 ps | 375.1 ps, 84.3 ps (missed); 260.4 ps, 60.4 ps at FF | `scripts/check_clocks.tcl`, run 008 |
-| clk_half to clk_core hold at FF | 0 | +13.1 ps | `scripts/check_clocks.tcl`, run 008 |
-| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 12 of 19 in the window (missed), 33.3 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 008 |
-| Hold buffers, share of cell area | 10% | 3.46% | `scripts/check_cells.tcl`, run 008 |
-| SLVT share of cells | 28% | 8.23% | `scripts/check_cells.tcl`, run 008 |
-| Scan chains | 16, one domain each | 16 of 16 shifted (11,861 flops) | `scripts/scan_shift_sim.tcl`, run 008 |
+| Setup at SS / hold at FF, routed, sign-off | 0 | +7.0 ps / +5.6 ps | `signoff run`, run 009 |
+| Data pins over the slew limit | 0 | 0 | `signoff run`, run 009 |
+| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 51.9 ps, 33.1 ps | `signoff run`, run 009 |
+| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 009 |
+| Static IR drop at SS, workload power | 3% | 1.54% at 145.6 mW | `signoff run`, run 009 |
+| Clock insertion at SS, skew across both clocks | 350 ps, 80 ps | 359.3 ps (missed), 70.2 ps; 260.4 ps, 60.8 ps at FF | `scripts/check_clocks.tcl`, run 009 |
+| clk_half to clk_core hold at FF | 0 | +13.0 ps | `scripts/check_clocks.tcl`, run 009 |
+| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 16 of 19 in the window (missed; 60.2 to 62.6 ps), 55.6 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 009 |
+| Hold buffers, share of cell area | 10% | 3.50% | `scripts/check_cells.tcl`, run 009 |
+| SLVT share of cells | 28% | 8.22% | `scripts/check_cells.tcl`, run 009 |
+| Scan chains | 16, one domain each | 16 of 16 shifted (11,861 flops) | `scripts/scan_shift_sim.tcl`, run 009 |
 
 ## Building
 
@@ -67,7 +66,7 @@ picture) and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of continuous integration: model checks, `signoff run signoff/minyar_ce.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its rules and the floorplan check, and `signoff run --early` on the placed database |
-| `make signoff` | The design rebuilt to GDS and views, `signoff run signoff/minyar_ce.toml`, and the project's own checks on the final database (clocks, cells, floorplan, scan shift, four-state reset simulation, macro clock table against `doc/macro_clocks.rst`); fails when any of them fails |
+| `make signoff` | The design rebuilt to GDS and views, `signoff run signoff/minyar_ce.toml`, and the project's own checks on the final database (clocks, cells, floorplan, scan shift, four-state reset simulation, macro clock table against `doc/macro_clocks.rst`); fails when any of them fails. From a clean checkout it took 4 h 38 min at 8 threads and up to 39.6 GB in run 009 |
 | `make synth`, `make floorplan`, `make place` | The flow through detailed placement, each stage from the saved database of the one before |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views` | Clock trees, global and detailed routing, the ECO on the routed database, the final database and GDS, and the hand-off views |
 | `make model-check` | Regenerates the bench vectors and compares them, and checks the model against floating point |
