@@ -36,25 +36,25 @@ change to `rtl/` needs a reason from a report, a review or a failing test.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Pair period, sustained workload (`bench_pair_cycles`) | 2,400 cycles | 2,046 | sign-off bench, run 005 |
-| Latency, final repeat to last coefficient and fit (`bench_max_latency_cycles`) | 6,500 cycles | 6,172 | sign-off bench, run 005 |
-| RTL coverage, lines and branches | 90% | 99.7%, 98.7% | sign-off coverage, run 005 |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 95.0% (3 survivors, `tb/README.rst`) | sign-off mutants, run 005 |
-| Synthesized cells (`NUM_CMUL` = 2) | 100,000 | 87,704 | `make synth`, run 005 |
-| Starting utilization | 52% | 52.00% (core 178.3 x 231.7 um) | `make floorplan`, run 005 |
-| Outline aspect, north-south over east-west | 1.3 | 1.300 | `make floorplan`, run 005 |
-| Setup at SS, placed, ideal clocks | WNS >= -50 ps at placement | -30.4 ps, 6 endpoints | `make place`, run 005 |
-| Setup at SS / hold at FF, routed, sign-off | 0 | +7.0 ps / +5.6 ps | `signoff run`, run 009 |
-| Data pins over the slew limit | 0 | 0 | `signoff run`, run 009 |
-| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 51.9 ps, 33.1 ps | `signoff run`, run 009 |
-| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 009 |
-| Static IR drop at SS, workload power | 3% | 1.54% at 145.6 mW | `signoff run`, run 009 |
-| Clock insertion at SS, skew across both clocks | 350 ps, 80 ps | 359.3 ps (missed), 70.2 ps; 260.4 ps, 60.8 ps at FF | `scripts/check_clocks.tcl`, run 009 |
-| clk_half to clk_core hold at FF | 0 | +13.0 ps | `scripts/check_clocks.tcl`, run 009 |
-| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 16 of 19 in the window (missed; 60.2 to 62.6 ps), 55.6 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 009 |
-| Hold buffers, share of cell area | 10% | 3.50% | `scripts/check_cells.tcl`, run 009 |
-| SLVT share of cells | 28% | 8.22% | `scripts/check_cells.tcl`, run 009 |
-| Scan chains | 16, one domain each | 16 of 16 shifted (11,861 flops) | `scripts/scan_shift_sim.tcl`, run 009 |
+| Pair period, sustained workload (`bench_pair_cycles`) | 2,400 cycles | 2,046 | sign-off bench, run 005 (d0a0316) |
+| Latency, final repeat to last coefficient and fit (`bench_max_latency_cycles`) | 6,500 cycles | 6,172 | sign-off bench, run 005 (d0a0316) |
+| RTL coverage, lines and branches | 90% | 99.7%, 98.7% | sign-off coverage, run 005 (d0a0316) |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 95.0% (3 survivors, `tb/README.rst`) | sign-off mutants, run 005 (d0a0316) |
+| Synthesized cells (`NUM_CMUL` = 2) | 100,000 | 87,704 | `make synth`, run 005 (d0a0316) |
+| Starting utilization | 52% | 52.00% (core 178.3 x 231.7 um) | `make floorplan`, run 005 (d0a0316) |
+| Outline aspect, north-south over east-west | 1.3 | 1.300 | `make floorplan`, run 005 (d0a0316) |
+| Setup at SS, placed, ideal clocks | WNS >= -50 ps at placement | -30.4 ps, 6 endpoints | `make place`, run 005 (d0a0316) |
+| Setup at SS / hold at FF, routed, sign-off | 0 | +7.0 ps / +5.6 ps | `signoff run`, run 009 (24f39b5) |
+| Data pins over the slew limit | 0 | 0 | `signoff run`, run 009 (24f39b5) |
+| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 51.9 ps, 33.1 ps | `signoff run`, run 009 (24f39b5) |
+| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 009 (24f39b5) |
+| Static IR drop at SS, workload power | 3% | 1.54% at 145.6 mW | `signoff run`, run 009 (24f39b5) |
+| Clock insertion at SS, skew across both clocks | 350 ps, 80 ps | 359.3 ps (missed), 70.2 ps; 260.4 ps, 60.8 ps at FF | `scripts/check_clocks.tcl`, run 009 (24f39b5) |
+| clk_half to clk_core hold at FF | 0 | +13.0 ps | `scripts/check_clocks.tcl`, run 009 (24f39b5) |
+| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 16 of 19 in the window (missed; 60.2 to 62.6 ps), 55.6 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 009 (24f39b5) |
+| Hold buffers, share of cell area | 10% | 3.50% | `scripts/check_cells.tcl`, run 009 (24f39b5) |
+| SLVT share of cells | 28% | 8.22% | `scripts/check_cells.tcl`, run 009 (24f39b5) |
+| Scan chains | 16, one domain each | 16 of 16 shifted (11,861 flops) | `scripts/scan_shift_sim.tcl`, run 009 (24f39b5) |
 
 ## Building
 
