@@ -63,7 +63,6 @@ A beat is transferred on a rising edge of ``clk_core`` with ``coef_valid`` and
 ``coef_ready`` both high. Once ``coef_valid`` is high, it and ``coef_bin``,
 ``coef_last`` and ``coef_data`` hold until the transfer. Each estimate sends
 256 beats, bins 128 to 255 and then 0 to 127, and ``coef_last`` marks bin 127.
-``coef_valid`` is low during a core reset and in the first cycle after it.
 ``coef_ready`` may stay low for any time. The inversion then stalls rather
 than overwrite a coefficient that was not sent, and pairs that arrive
 meanwhile are dropped by the admission rule.
@@ -76,18 +75,52 @@ time. The write address and data may come in either order or together, and
 the response follows once both are taken. Bits 1:0 of an address are
 ignored. A read and a write that are taken in the same cycle are both served,
 the read first, so a read of the address being written returns the old value.
+Otherwise accesses are served in the order they were taken, also when a
+sequence write is still waiting for the memory, so a read taken after a
+write of the same word returns the new word.
 Byte strobes are honoured by the registers. A write to the sequence window
 with a strobe other than 4'b1111 is not performed and gets SLVERR.
 
-``axil_awready``, ``axil_wready`` and ``axil_arready`` are low while either
-reset is active (as seen after its synchronizer), so no access is taken then.
-An access to the sequence window that is in flight when the core reset
-arrives ends with SLVERR and no effect. A response that was owed when the
-register-domain reset arrived is not given. The first access after a reset
-ends is taken normally.
+The readies and responses during a reset are given under Resets. The first
+access after a reset ends is taken normally.
 
 Responses are OKAY except as stated. An address that holds no register reads
 0 and ignores writes, with OKAY.
+
+Resets
+~~~~~~
+
+``rst_core_n`` resets the ``clk_core`` domain and ``rst_half_n`` the register
+domain. A domain's reset is asserted as soon as its pin falls, and every
+register of the domain, clock-gated ones too, takes its reset value at the
+first rising edge of the domain clock after the fall. The reset ends at the
+second rising edge of the domain clock after the pin rises (the release edge),
+at which the registers are still reset. A fall or a rise shortly before an
+edge may act one edge later. The minimum lengths are given in the Minyar-CE
+specification (Clocks, resets and modes). Edges in the table are rising edges.
+
+=================================  ==========================================  ==========================================
+Port                               Core reset                                  Register-domain reset
+=================================  ==========================================  ==========================================
+``sample_*``                       No beat is taken from the first             No beat is taken once the reset has
+                                   ``clk_core`` edge after the fall to the     cleared ``CTRL.ENABLE``.
+                                   release edge.
+``coef_valid``                     Low from the first ``clk_core`` edge after  Not affected. The stream goes on.
+                                   the fall. It can rise again at the first
+                                   edge after the release edge. A beat taken
+                                   at the first edge after the fall is lost
+                                   with the rest of its estimate.
+``axil_awready``                   Low as soon as the pin falls, and high      Low as soon as the pin falls, and high
+                                   again right after the second ``clk_half``   again right after the release edge.
+                                   edge after the pin rises, which is never
+                                   before the core's release edge.
+``axil_wready``, ``axil_arready``  As ``axil_awready``.                        As ``axil_awready``.
+``axil_bvalid``, ``axil_rvalid``   Accesses held in the port are answered. A   Low from the first ``clk_half`` edge after
+                                   sequence access ends with SLVERR and no     the fall. A response that was owed is not
+                                   effect.                                     given.
+``irq``                            Not affected.                               Low from the first ``clk_half`` edge after
+                                                                               the fall.
+=================================  ==========================================  ==========================================
 
 Registers
 ---------
@@ -167,7 +200,7 @@ A pair ends while the block is not armed           Dropped and counted.
                                                    the start begins a new pair.
 Gaps in ``sample_valid``                           No effect. Beats are counted only when valid.
 AXI write and read of one address in one cycle     The read returns the value before the write.
-Access during either reset                         Not taken (ready low).
+Access during either reset                         Not taken (ready low, see Resets).
 Access in the first cycle after a reset ends       Taken normally.
 Sequence access when the core reset arrives        Ends with SLVERR, no effect.
 ``IRQ_STATUS`` bit set and cleared in one cycle    Stays set.

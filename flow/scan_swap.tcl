@@ -9,11 +9,15 @@ if {$scan_enable_net eq "NULL"} {
 }
 
 set swapped 0
+set synchronizers 0
 set kept {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
-    if {[string match DFF* $name]} {
+    # The reset synchronizers have an asynchronous set and the kit has no scan twin for them.
+    if {[string match DFFASRHQN* $name]} {
+      incr synchronizers
+    } elseif {[string match DFF* $name]} {
       lappend kept "[$inst getName] ($name)"
     }
     continue
@@ -44,4 +48,4 @@ foreach inst [$block getInsts] {
 if {[llength $kept] > 0} {
   utl::error FLW 923 "Flops without a scan twin: [join [lrange $kept 0 9] {, }]"
 }
-utl::report "Scan: $swapped flops swapped to SDFH, SE on scan_enable"
+utl::report "Scan: $swapped flops swapped to SDFH, SE on scan_enable, $synchronizers reset synchronizer flops kept"

@@ -48,6 +48,7 @@ module minyar_ce #(
 
   // resets
   logic reset_core;
+  logic reset_core_half;
   logic reset_half;
 
   reset_sync u_core_reset_sync (
@@ -60,6 +61,14 @@ module minyar_ce #(
     .clk     (clk_half),
     .reset_n (rst_half_n),
     .reset   (reset_half)
+  );
+
+  // The register port closes as soon as rst_core_n falls, so it takes the core reset through a
+  // synchronizer of its own clock as well.
+  reset_sync u_core_half_reset_sync (
+    .clk     (clk_half),
+    .reset_n (rst_core_n),
+    .reset   (reset_core_half)
   );
 
   // register values and requests
@@ -335,6 +344,7 @@ module minyar_ce #(
     .clk_core         (clk_core),
     .clk_half         (clk_half),
     .reset_core       (reset_core),
+    .reset_core_half  (reset_core_half),
     .reset_half       (reset_half),
     .axil_awvalid     (axil_awvalid),
     .axil_awready     (axil_awready),

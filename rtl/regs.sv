@@ -9,6 +9,7 @@ module regs #(
   input  logic        clk_core,
   input  logic        clk_half,
   input  logic        reset_core,
+  input  logic        reset_core_half,
   input  logic        reset_half,
 
   input  logic        axil_awvalid,
@@ -128,15 +129,11 @@ module regs #(
     .est_count          (est_count)
   );
 
-  // port gating during either reset
-  logic core_running;
+  // Port gating during either reset. The core reset as this domain sees it asserts with the pin and
+  // releases on the second clk_half edge after it, which is never before reset_core releases.
   logic port_open;
 
-  always_ff @(posedge clk_half) begin
-    core_running <= ~reset_core;
-  end
-
-  assign port_open = ~reset_half & core_running;
+  assign port_open = ~reset_half & ~reset_core_half;
 
   // address and data channels
   logic        aw_held;

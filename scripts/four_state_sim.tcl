@@ -3,13 +3,15 @@
 
 source [file join [file dirname [file normalize [info script]]] check_procs.tcl]
 
-set core_reset_cycles 8
-set half_reset_cycles 4
+set core_reset_cycles 2
+set half_reset_cycles 2
 set window_cycles 200
 set control_outputs {coef_valid coef_last irq axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}
 
-# Every flop starts at X, as the kit's models do without an initial value. Both resets are held for
-# exactly their minimum length. The registers behind the resets are probed once just after the reset and
+# Every flop starts at X, as the kit's models do without an initial value. Both reset pins start high and
+# fall before the first clock edge, because a pin that is low from time 0 has no falling edge and the
+# synchronizer flops, which are set asynchronously, would keep X. Each pin is then held low across exactly
+# its minimum number of edges. The registers behind the resets are probed once just after the reset and
 # once at the end, and the outputs at every falling edge of clk_core in between. One register write and
 # one read give the response codes a valid cycle in the window.
 set bench_template {`timescale 1ns/1ps
@@ -18,8 +20,9 @@ module four_state_tb;
 
   reg clk_core = 1'b0;
   reg clk_half = 1'b0;
-  reg rst_core_n = 1'b0;
-  reg rst_half_n = 1'b0;
+  reg rst_core_n = 1'b1;
+  reg rst_half_n = 1'b1;
+  reg released = 1'b0;
   reg axil_awvalid = 1'b0;
   reg [11:0] axil_awaddr = '0;
   reg axil_wvalid = 1'b0;
@@ -98,14 +101,22 @@ module four_state_tb;
 
   // resets
   initial begin
-    repeat (@CORE_RESET@) @(posedge clk_core);
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
-  end
-  initial begin
-    repeat (@HALF_RESET@) @(posedge clk_half);
-    @(negedge clk_half);
-    rst_half_n = 1'b1;
+    #0.25;
+    rst_core_n = 1'b0;
+    rst_half_n = 1'b0;
+    fork
+      begin
+        repeat (@CORE_RESET@) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (@HALF_RESET@) @(posedge clk_half);
+        @(negedge clk_half);
+        rst_half_n = 1'b1;
+      end
+    join
+    released = 1'b1;
   end
 
   task automatic probe(input string label, input string name, input logic value);
@@ -127,7 +138,7 @@ module four_state_tb;
   // control outputs
   initial begin
     file = $fopen("@RESULTS@", "w");
-    wait (rst_core_n && rst_half_n);
+    wait (released);
     @(negedge clk_core);
     registers("after_reset");
     for (cycle = 0; cycle < WINDOW; cycle = cycle + 1) begin
@@ -157,7 +168,7 @@ module four_state_tb;
 
   // one write to IRQ_ENABLE and one read of ID
   initial begin
-    wait (rst_core_n && rst_half_n);
+    wait (released);
     repeat (16) @(posedge clk_half);
     #0.1;
     axil_awaddr = 12'h010;
@@ -203,9 +214,8 @@ module four_state_tb;
 endmodule
 }
 
-# The registers whose D input the reset synchronizers' outputs reach, found by OpenSTA on the netlist.
-# Each reset port must pass exactly two flops before it fans out. Scan inputs are left out, because a
-# chain may run on from a synchronizer.
+# The registers whose D input a synchronizer output reaches. Scan inputs are left out, because a chain
+# may run on from a register behind the reset.
 proc reset_endpoints {from} {
   set ends [dict create]
   foreach pin [get_fanout -from $from -endpoints_only -flat] {
@@ -223,6 +233,9 @@ proc reset_endpoints {from} {
   return $cells
 }
 
+# The synchronizers of each reset port and the registers behind them, found by OpenSTA on the netlist.
+# A port may reach only the set pins of its synchronizer flops. In each synchronizer the first stage has a
+# constant D and feeds the D of the second stage, both on the same clock port.
 proc list_reset_registers {netlist output} {
   suppress_msg 1212
   foreach file [corner_libraries SS] {
@@ -230,23 +243,79 @@ proc list_reset_registers {netlist output} {
   }
   read_verilog $netlist
   link_design minyar_ce
+
+  set clock_of [dict create]
+  foreach clock {clk_core clk_half} {
+    foreach pin [get_fanout -from [get_ports $clock] -flat] {
+      dict set clock_of [get_full_name $pin] $clock
+    }
+  }
+
   set handle [open $output w]
   foreach port {rst_core_n rst_half_n} {
-    set from [get_ports $port]
-    foreach stage {1 2} {
-      set cells [dict values [reset_endpoints $from]]
-      if {[llength $cells] != 1 || ![regexp {^(DFF|SDF)} [get_property [lindex $cells 0] ref_name]]} {
-        error "$port does not reach a single flop at synchronizer stage $stage"
+    set flops [dict create]
+    foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $pin lib_pin_name] ne "SETN" || ![string match DFFASRHQN* [get_property $cell ref_name]]} {
+        error "$port reaches [get_full_name $pin], which is not the set pin of a synchronizer flop"
       }
-      set from [get_pins -of_objects $cells -filter "direction == output"]
+      dict set flops [get_full_name $cell] $cell
     }
-    dict for {name cell} [reset_endpoints $from] {
-      set master [get_property $cell ref_name]
-      if {[regexp {^(DFF|SDF)} $master]} {
-        set pin [get_pins -of_objects $cell -filter "direction == output"]
-        puts $handle "register $port $name [get_property $pin lib_pin_name]"
-      } elseif {[string match ICG* $master]} {
-        puts $handle "gate $port $name"
+    if {[dict size $flops] == 0} {
+      error "$port reaches no synchronizer flop"
+    }
+
+    # stages
+    set first_stages {}
+    set second_stages {}
+    dict for {name cell} $flops {
+      set clock_pin [get_full_name [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
+      if {![dict exists $clock_of $clock_pin]} {
+        error "no clock port reaches the synchronizer flop $name"
+      }
+      set sources {}
+      foreach start [get_fanin -to [get_pins -of_objects $cell -filter "lib_pin_name == D"] -flat -startpoints_only] {
+        set start_name [get_full_name $start]
+        if {$start_name eq "$name/D"} {
+          continue
+        }
+        if {![regexp {^(.*)/CLK$} $start_name -> source] || ![dict exists $flops $source]} {
+          set source $start_name
+        }
+        lappend sources $source
+      }
+      if {[llength $sources] == 0} {
+        lappend first_stages $name
+      } elseif {[llength $sources] == 1 && [dict exists $flops [lindex $sources 0]]} {
+        lappend second_stages $name [lindex $sources 0]
+      } else {
+        error "the synchronizer flop $name of $port takes its D from [join $sources {, }]"
+      }
+    }
+
+    # pairs and the registers behind each
+    set paired {}
+    foreach {second first} $second_stages {
+      set clock [dict get $clock_of $second/CLK]
+      if {$first ni $first_stages || $first in $paired || [dict get $clock_of $first/CLK] ne $clock} {
+        error "the synchronizer flop $second of $port does not follow a first stage of its own on $clock"
+      }
+      lappend paired $first
+      puts $handle "synchronizer $port $clock $first $second"
+      set output_pin [get_pins -of_objects [dict get $flops $second] -filter "direction == output"]
+      dict for {name cell} [reset_endpoints $output_pin] {
+        set master [get_property $cell ref_name]
+        if {[regexp {^(DFF|SDF)} $master] && ![dict exists $flops $name]} {
+          set pin [get_pins -of_objects $cell -filter "direction == output"]
+          puts $handle "register $port $name [get_property $pin lib_pin_name]"
+        } elseif {[string match ICG* $master]} {
+          puts $handle "gate $port $name"
+        }
+      }
+    }
+    foreach first $first_stages {
+      if {$first ni $paired} {
+        error "the synchronizer flop $first of $port has no second stage"
       }
     }
   }
@@ -286,26 +355,37 @@ proc run_check {} {
 
   # Yosys names a flop with a synchronous reset that overrides its enable $_SDFF_ or $_SDFFE_. Those
   # must be known after reset. A $_SDFFCE_ flop takes its reset only when enabled, and the others see
-  # the reset only through their enable or data, so they may stay X.
+  # the reset only through their enable or data, so they may stay X. The synchronizer flops are set by
+  # the pin and must be known after reset too.
   set judged {}
-  set other 0
-  set gates 0
+  set other [dict create]
+  set gates [dict create]
+  set synchronizers {}
   set probes {}
   foreach line [lrange $lines 0 end-1] {
-    if {[regexp {^register (\S+) (\S+) (\S+)$} $line -> port name pin]} {
+    if {[regexp {^synchronizer (\S+) (\S+) (\S+) (\S+)$} $line -> port clock first second]} {
+      lappend synchronizers "$port on $clock"
+      foreach name [list $first $second] {
+        lappend judged $name
+        lappend probes "    probe(label, \"$name\", dut.\\$name .QN);"
+      }
+    } elseif {[regexp {^register (\S+) (\S+) (\S+)$} $line -> port name pin]} {
+      if {$name in $judged || [dict exists $other $name]} {
+        continue
+      }
       if {[regexp {\$_SDFFE?_} $name]} {
         lappend judged $name
         lappend probes "    probe(label, \"$name\", dut.\\$name .$pin);"
       } else {
-        incr other
+        dict set other $name 1
       }
     } elseif {[regexp {^gate (\S+) (\S+)$} $line -> port name]} {
-      incr gates
+      dict set gates $name 1
     } else {
       error "register list line not understood: $line"
     }
   }
-  if {[llength $judged] == 0} {
+  if {[llength $judged] == 2 * [llength $synchronizers]} {
     error "no register behind the resets has a synchronous reset by its name"
   }
 
@@ -362,7 +442,7 @@ proc run_check {} {
       puts "unknown: register $name $moment"
     }
     if {[llength $names] > 0} {
-      lappend failures "[llength $names] of [llength $judged] registers with a synchronous reset are X $moment"
+      lappend failures "[llength $names] of [llength $judged] synchronizer flops and registers with a synchronous reset are X $moment"
     }
   }
   foreach unknown [lrange $unknowns 0 19] {
@@ -387,9 +467,11 @@ proc run_check {} {
 
   set response {00 OKAY 01 EXOKAY 10 SLVERR 11 DECERR}
   puts "reset: rst_core_n $core_reset_cycles clk_core cycles, rst_half_n $half_reset_cycles clk_half cycles, from every flop at X"
-  puts "registers behind the resets: [expr {[llength $judged] + $other}] flops and $gates clock gates,\
-    [llength $judged] with a synchronous reset judged, [llength [dict get $unknown_registers after_reset]] X after reset,\
-    [llength [dict get $unknown_registers window_end]] X at the end of the window"
+  puts "synchronizers: [join $synchronizers {, }], [expr {2 * [llength $synchronizers]}] flops"
+  set reset_flops [expr {[llength $judged] - 2 * [llength $synchronizers]}]
+  puts "registers behind the resets: [expr {$reset_flops + [dict size $other]}] flops and [dict size $gates] clock gates,\
+    $reset_flops with a synchronous reset and the synchronizer flops judged, [llength [dict get $unknown_registers after_reset]]\
+    X after reset, [llength [dict get $unknown_registers window_end]] X at the end of the window"
   puts "window: [lindex $window 0] clk_core cycles after reset, [llength $control_outputs] control outputs and both\
     response codes when valid, [llength $unknowns] X or Z samples"
   if {$write ne ""} {

@@ -47,12 +47,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
-# Both resets are asynchronous pins, each taken through a two-flop synchronizer
+# Both resets are asynchronous pins, each taken through a two-flop synchronizer with an asynchronous set
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_half_n"]
 modes = ["func"]
-reason = "reset pins from the chip's reset controller, synchronized in their own domain"
+reason = "reset pins from the chip's reset controller. Each synchronizer asserts its reset asynchronously, setting both its flops when the pin falls, and releases it synchronously on the second edge of its own clock after the pin rises. rst_core_n has one in clk_core and one in clk_half, which closes the register port"
 
 # Register port: responses are OKAY (00) or SLVERR (10), and word addresses ignore bits 1:0
 [[allow]]

@@ -6,15 +6,15 @@ set handle [open $::env(FAULT_NETLIST)]
 set netlist [read $handle]
 close $handle
 
-# the core reset synchronizer's second stage fed a constant, so the core never sees its reset
-set count [regsub {(\\u_core_reset_sync\.reset\$_DFF_P_ +\(\s*\.CLK\(clk_core\),\s*)\.D\([^)]*\)} $netlist {\1.D(1'b0)} broken]
-if {$count != 1} {
+# the set pins of the core reset synchronizer tied high, so the core never sees its reset
+set count [regsub -all {(\\u_core_reset_sync\.\S+ +\([^;]*?\.SETN\()[^)]*\)} $netlist {\11'b1)} broken]
+if {$count != 2} {
   error "core reset synchronizer not found"
 }
 set handle [open $::env(FAULT_DIR)/no_core_reset.v w]
 puts -nonewline $handle $broken
 close $handle
-puts "fault: no_core_reset.v, D of u_core_reset_sync.reset tied low"
+puts "fault: no_core_reset.v, SETN of both u_core_reset_sync flops tied high"
 
 # the coef_valid register fed from its own output, so it holds X and no longer depends on the reset
 set pattern {(\\u_coef_stream\.coef_valid\$_\S+ +\(\s*\.CLK\(clk_core\),\s*)\.D\([^)]*\)(,\s*\.QN\(([^)]*)\))}
