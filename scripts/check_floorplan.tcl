@@ -1,6 +1,7 @@
 # Holds a placed Minyar-CE database and the flow settings to the floorplan and scan targets.
 # Run: CHECK_DB=placed.odb CHECK_SYNTH=1_synth.odb CHECK_SETTINGS=flow/config.mk openroad -exit scripts/check_floorplan.tcl
 
+set die_area_limit 43100.0
 set utilization_target 0.52
 set utilization_tolerance 0.005
 set aspect_target 1.3
@@ -71,6 +72,40 @@ proc trace_back {net through_gates} {
   return {}
 }
 
+# The reset port that sets a synchronizer flop, or nothing. The set must come from the pin with its own
+# polarity and the clear must be tied off, or the flop is treated as a plain flop.
+proc reset_synchronizer_port {inst ports} {
+  set net [[$inst findITerm SETN] getNet]
+  set inverted 0
+  set port ""
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port [$bterm getName]
+      }
+    }
+    if {$port ne ""} {
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer_or_inverter [[$driver getInst] getMaster]]} {
+      break
+    }
+    if {[regexp {^(INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$port ni $ports || $inverted} {
+    return ""
+  }
+  set clear [trace_back [[$inst findITerm RESETN] getNet] 0]
+  if {[lindex $clear 0] ne "cell" || ![string match TIEHI* [[[lindex $clear 1] getMaster] getName]]} {
+    return ""
+  }
+  return $port
+}
+
 proc read_settings {path} {
   set settings [dict create]
   set handle [open $path]
@@ -101,7 +136,7 @@ proc read_settings {path} {
 }
 
 proc check_all {} {
-  global utilization_target utilization_tolerance aspect_target aspect_tolerance halo pin_channel
+  global utilization_target utilization_tolerance aspect_target aspect_tolerance halo pin_channel die_area_limit
   global chain_count async_ports reserved_pitch
 
   foreach variable {CHECK_DB CHECK_SYNTH CHECK_SETTINGS} {
@@ -112,7 +147,7 @@ proc check_all {} {
 
   # flow settings
   set settings [read_settings $::env(CHECK_SETTINGS)]
-  foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MINYAR_START_UTILIZATION 0.52 MINYAR_ASPECT 1.3} {
+  foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
     if {![dict exists $settings $name]} {
       fail "settings: $name is not set"
     } elseif {[dict get $settings $name] ne $expected} {
@@ -123,7 +158,7 @@ proc check_all {} {
   }
   foreach name {DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT_RATIO} {
     if {[dict exists $settings $name]} {
-      fail "settings: $name is typed in, but the outline must come from the synthesized area"
+      fail "settings: $name is typed in, but the outline is fixed in the floorplan script"
     }
   }
   foreach {name least} [list MACRO_ROWS_HALO_X $pin_channel MACRO_ROWS_HALO_Y $halo] {
@@ -154,6 +189,13 @@ proc check_all {} {
   set core_height [um [$core dy]]
 
   # outline
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  set text "die [format %.1f $die_area] um2 (at most $die_area_limit)"
+  if {$die_area > $die_area_limit} {
+    fail "outline: $text"
+  } else {
+    pass "outline: $text"
+  }
   set utilization [expr {$start_area / ($core_width * $core_height)}]
   set text "starting utilization [format %.2f [expr {100 * $utilization}]]% (target 52 +- 0.5)"
   if {abs($utilization - $utilization_target) > $utilization_tolerance} {
@@ -416,15 +458,29 @@ proc check_all {} {
       lappend scan_flops $inst
     }
   }
-  set plain_flops 0
+  set plain_flops {}
+  set synchronizers [dict create]
   foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
-      incr plain_flops
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF|DHL|DLL)} $master]} {
+      continue
+    }
+    set port [expr {[string match DFFASRHQN* $master] ? [reset_synchronizer_port $inst $async_ports] : ""}]
+    if {$port ne ""} {
+      dict lappend synchronizers $port [$inst getName]
+    } else {
+      lappend plain_flops "[$inst getName] ($master)"
     }
   }
-  if {$plain_flops > 0} {
-    fail "scan: $plain_flops flops or latches are not scan flops"
+  if {[llength $plain_flops] > 0} {
+    fail "scan: [llength $plain_flops] flops or latches are not scan flops, e.g. [lrange $plain_flops 0 2]"
   }
+  set counts {}
+  foreach port $async_ports {
+    lappend counts "$port [expr {[dict exists $synchronizers $port] ? [llength [dict get $synchronizers $port]] : 0}]"
+  }
+  set synchronizer_count [llength [concat {*}[dict values $synchronizers]]]
+  pass "scan: $synchronizer_count reset synchronizer flops outside the chains ([join $counts {, }])"
   set on_chain [dict create]
   set rows {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {

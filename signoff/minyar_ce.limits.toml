@@ -90,3 +90,8 @@ max = 2400
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 6500
+
+# Outline at RTL freeze: 52% starting utilization, north-south 1.3 times east-west (die of 43,083.8 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 43100

@@ -52,4 +52,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan: one scan flop rebuilt as the plain flop of its drive, and one reset synchronizer flop set from
+# scan_enable instead of its reset pin
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFHx([0-9]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set nets [dict create]
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set plain [odb::dbInst_create $block [[ord::get_db] findMaster "DFFHQNx${drive}_ASAP7_75t_${vt}"] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$plain findITerm $pin] connect $net
+      }
+    }
+    $plain setLocation {*}$location
+    $plain setPlacementStatus PLACED
+    break
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
+    set setn [$inst findITerm SETN]
+    $setn disconnect
+    $setn connect [[$block findBTerm scan_enable] getNet]
+    break
+  }
+}
+
+# outline: the die 2 um wider than the fixed figure
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [ord::microns_to_dbu 2.0]}] [$die yMax]]
+
 write_db $::env(FAULT_DIR)/placed.odb
