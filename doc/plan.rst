@@ -497,39 +497,64 @@ taken it, because a one-cycle core pulse can fall between ``clk_half`` edges.
 A ``clk_half`` command reaches the core exactly once.
 
 ``rst_core_n`` and ``rst_half_n`` are active low and may be asserted at any
-time. Each passes a two-flop synchronizer in its own domain, and the
-synchronizer output resets that domain synchronously. The clock gate wrapper
-opens its gate while its domain is in reset, so gated registers are reset
-too. No port accepts a transfer while the logic behind it is in reset.
+time. Each drives a two-flop synchronizer in its own domain, whose flops are
+set asynchronously as soon as the pin falls, so the reset of the domain is
+asserted without waiting for a clock edge. After the pin rises, the
+synchronizer releases the reset on the second rising edge of the domain clock
+(the release edge). The registers behind it are reset synchronously, at the
+first rising edge after the fall and at every edge up to and including the
+release edge. The clock gate wrapper opens its gate while its domain is in
+reset, so gated registers are reset at the same edges. Because the pins are
+asynchronous, a fall or a rise shortly before an edge may take effect one edge
+later. No port accepts a transfer while the logic behind it is in reset.
 
 ==============  ============================  ===============================
 Reset           Minimum length                Covers
 ==============  ============================  ===============================
-``rst_core_n``  8 ``clk_core`` cycles         synchronizer (2), gate and reset
-                                              (1), register-domain view of the
-                                              reset (2), margin
-``rst_half_n``  4 ``clk_half`` cycles         synchronizer (2), gate and reset
-                                              (1), margin
+``rst_core_n``  2 ``clk_core`` cycles         first edge, which a fall just
+                                              before it may miss (1), reset
+                                              of every core register (1)
+``rst_half_n``  2 ``clk_half`` cycles         first edge, which a fall just
+                                              before it may miss (1), reset
+                                              of every register-domain
+                                              register (1)
 ==============  ============================  ===============================
 
-A core reset alone clears the capture unit, the engine, the stream and the
-counters and fit results. ``coef_valid`` is low from the third ``clk_core``
-cycle of the reset on. The register file keeps its values, and the register
-port holds ``axil_awready``, ``axil_wready`` and ``axil_arready`` low while
-the core is in reset. An access in flight to the core (the sequence window)
-when the core reset arrives ends with SLVERR. The memories keep their
-contents.
+The two release edges come on top of the time the pin is low.
 
-A register-domain reset alone returns every register to its reset value, so
-``CTRL.ENABLE`` falls and the capture unit is disarmed as described under
-Estimates and arming. The engine finishes the pairs already admitted and the
-stream goes on. It never issues a start or a sequence access by itself.
+A core reset alone clears the capture unit, the engine, the stream and the
+counters and fit results at the first ``clk_core`` edge after the fall. From
+that edge ``coef_valid`` is low and no sample beat is taken, and a coefficient
+beat that the tap loader takes at that edge is lost with the rest of its
+estimate. ``coef_valid`` can rise again at the first edge after the release
+edge. The register file keeps its values. ``rst_core_n`` also drives a second
+synchronizer in the ``clk_half`` domain, so ``axil_awready``, ``axil_wready``
+and ``axil_arready`` fall as soon as the pin falls and no access is taken from
+then on. They rise right after the second ``clk_half`` edge after the pin
+rises, which never comes before the core's release edge. An access already
+held in the port when the pin falls is still answered: a register access is
+served, and a sequence access ends with SLVERR and no effect. The memories keep
+their contents.
+
+A register-domain reset alone lowers ``axil_awready``, ``axil_wready`` and
+``axil_arready`` as soon as the pin falls, so no access is taken from then
+on. At the first ``clk_half`` edge after the fall every register returns to
+its reset value, ``axil_bvalid``, ``axil_rvalid`` and ``irq`` fall, and a
+response that was owed is not given. ``DROP_COUNT``, ``FRAME_COUNT`` and
+``EST_COUNT`` are kept on the core side and clear at the first ``clk_core``
+edge after the fall. ``CTRL.ENABLE`` falls, so the capture unit is disarmed as
+described under Estimates and arming. The engine finishes the pairs already
+admitted and the stream goes on. It never issues a start or a sequence access
+by itself. The readies rise right after the release edge, so an access can be
+taken at the next ``clk_half`` edge.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_enable`` is 1 and
 both clocks run at 100 MHz. Full scan uses 16 chains, each within one clock
 domain, with the scan flops SDFHx*, which have only a QN output, so the chains
 invert. Clock gates are ICGx* cells behind a wrapper, with ``scan_enable`` on
-their test enable.
+their test enable. Both reset pins are held high in ``shift``. The six
+synchronizer flops have an asynchronous set and no scan twin in the kit, so
+they stay outside the chains.
 
 Floorplan
 ---------
@@ -537,9 +562,10 @@ Floorplan
 The outline follows the data, which flows from west to east. The macros take
 9,549 um2. The core area is the synthesized cell area plus the macro area,
 divided by the starting utilization of 52%, and the core is 1.3 times as tall
-(north-south) as it is wide. With about 6,000 um2 of cells this gives about
-152 um by 198 um. The flow computes the exact figure from the synthesized
-netlist.
+(north-south) as it is wide. At RTL freeze the synthesized cells took
+11,925 um2, which gave a core of 178.254 um by 231.660 um and, with a margin of
+2.16 um on every side, a die of 182.574 um by 235.980 um (43,083.8 um2). That
+outline is fixed in ``flow/outline.tcl`` and no longer follows the synthesis.
 
 All pins of a macro lie on one long edge (M4), so every macro faces its logic.
 From west to east:
@@ -583,13 +609,61 @@ other macro.
 Clock distribution
 ------------------
 
-Both clocks enter at mid-north and run down a buffered trunk on M5 and M6 in
-the butterfly channel, with branch points east and west. Only the trunk and
-its branch points are placed by script. Clock tree synthesis builds and
-balances everything below them, gated nets included. Both trees are built to
-one insertion target and balanced against each other, because hold between
-the clocks depends on it. Insertion delay is at most 350 ps on both clocks
-and skew at most 80 ps across the flops of both.
+Both clocks enter at mid-north. A root buffer under each pin drives a trunk
+down the butterfly channel, on the line halfway between the two columns of FFT
+banks: one stage at mid-height of the core, then one stage for each half,
+placed between the half's two rows. The core is cut into four rows, and each
+row into a region west and a region east of the trunk line. Each region has a
+branch point at the middle of its clock sinks, fed from its half's stage, so
+every branch point is four cells and about the same length of trunk wire from
+its pin, and the regions need no padding to match each other. The trunk nets
+are routed at twice the width and spacing. ``flow/clock_trunk.tcl`` places the
+trunk and the branch points, finding the pins, the banks and the clock sinks by
+query.
+
+A clock gate serves the flops of one region only. A gate whose flops lie in
+several regions is copied, one copy with the same enable for each region, and
+a group of more than 300 flops is cut in halves across its longer side, so
+that its tree needs no more than three levels. The gates sit around their
+branch point, at most 15 um toward their flops. At the branch point the branch
+buffer drives one gate buffer for each ten gates (shared out by direction, so
+each drives a short net) and a root buffer for the ungated flops of the
+region. ``clk_half`` reaches only the register port under the north pins. It
+runs down the same trunk on the same cells, beside ``clk_core``, to a branch
+point among its flops.
+
+Clock tree synthesis builds the tree below every gate and below every region
+root, with leaf clusters of at most 20 flops within 30 um, and touches nothing
+above them. The groups below one gate or one region root then differ by the
+depth of their trees. A delay cell is placed at the root of each group whose
+earliest flop lies more than 60 ps under the latest flop of both clocks, until
+every group is within that window or one more cell would take it above the
+latest flop. Insertion delay is at most 350 ps on both clocks and skew at most
+80 ps across the flops of both, and the window leaves 20 ps of the skew limit
+to routing.
+
+Insertion at the slow corner is budgeted by segment, aiming at 330 ps so that
+the routed tree keeps 20 ps of margin under the limit:
+
+==================================  ==========  ====================================
+Segment                             Budget      Derivation
+==================================  ==========  ====================================
+Clock pin to a branch point         120 ps      about 250 um of trunk wire (115 um
+                                                down to mid-height, 58 um to a
+                                                half's stage, up to 75 um out to a
+                                                region) behind three BUFx24 stages
+                                                of about 30 ps each with the wire
+Branch point to a gate clock pin    40 ps       branch buffer and gate buffer of
+or to a region's ungated root                   about 20 ps each over at most 15 um
+Gate and the tree below it          170 ps      gate 25 ps, up to four levels of
+                                                BUFx16f of 25 ps each, a leaf wire
+                                                of at most 30 um, and up to two
+                                                delay cells of the balance
+Total                               330 ps
+==================================  ==========  ====================================
+
+``scripts/check_clocks.tcl`` reports the worst figure of each segment with its
+pin, so a miss points at its segment. Only the total is a limit.
 
 A macro launches its read data 218 ps after its clock (a typical-only view,
 derated by 10%) and needs 50 ps of hold at its inputs at every corner. A scan

@@ -34,8 +34,6 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export MINYAR_START_UTILIZATION = 0.52
-export MINYAR_ASPECT = 1.3
 export PRE_FLOORPLAN_TCL = $(MINYAR_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(MINYAR_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(MINYAR_FLOW)/post_floorplan.tcl
@@ -53,11 +51,11 @@ export POST_DETAIL_PLACE_TCL = $(MINYAR_FLOW)/connect_supplies.tcl
 # clock tree and post-tree repair
 export MINYAR_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(MINYAR_FLOW)/cts_prepare.tcl
-# Leaf clusters within 30 um: with the builder's own choice of 50 um, leaf wires reached 67 um and their
-# flops saw 118 ps of clock slew at SS. Balanced levels put the gated and free branches at equal depth.
+# The tree builder works below the branch points of flow/clock_trunk.tcl only. Leaf clusters stay within
+# 30 um: with the builder's own choice of 50 um, leaf wires reached 67 um and their flops saw 118 ps of
+# clock slew at SS.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-	-balance_levels -repair_clock_nets -buf_list BUFx16f_ASAP7_75t_SL \
-	-macro_clustering_size 2 -macro_clustering_max_diameter 40
+	-repair_clock_nets -buf_list BUFx16f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MINYAR_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5

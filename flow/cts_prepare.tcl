@@ -32,3 +32,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::report "Clock tree: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+source $::env(MINYAR_FLOW)/clock_trunk.tcl
+detailed_placement

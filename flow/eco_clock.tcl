@@ -30,8 +30,8 @@ namespace eval eco_clock {
   variable small_stage_cell BUFx2_ASAP7_75t_R
   variable stage_cell BUFx4f_ASAP7_75t_R
   variable leaf_cell BUFx12f_ASAP7_75t_SL
-  variable lead_low 40.0
-  variable lead_high 60.0
+  variable lead_low 38.0
+  variable lead_high 55.0
   variable lead_stage_cell BUFx12f_ASAP7_75t_R
   variable lead_stages 3
   variable count 0
@@ -223,14 +223,17 @@ proc eco_clock::moved_worst {macros leads lead} {
 
 # Macro clock lead: the branch built after the tree aims at 50 ps at FF, but the route and the clock
 # step move it. In run 008 seven of the 19 macros led by 36.4 to 82.2 ps, outside 40 to 60 ps. A macro
-# that leads by more than 60 ps gets a stage between its branch and its clock pins, up to three. One
-# that leads by less than 40 ps gets its branch buffers in SLVT, up to the first net that clocks a
-# register, if no macro that this moves then leads by more than 60 ps. Changes of connection are
+# that leads by too much gets a stage between its branch and its clock pins, up to three. One that
+# leads by too little gets its branch buffers in SLVT, up to the first net that clocks a register, if
+# no macro that this moves then leads by too much. Changes of connection are
 # avoided here: a net whose pins change loses its extracted parasitics in this session, and readings
 # after it are not to be trusted (a trial fed a branch from the net above its tap and back, and the
 # next reading was 35 ps off). On the run 007 route, in an ECO session of our own, the step read 17 of
 # the 19 macros in the window; u_average_mem_4 and u_capture_mem_0 rose from 34.3 and 34.6 ps to
 # 38.0 and 37.4 ps in SLVT; a BUFx24 in place of their branch buffer did not pass the rule above.
+# This session reads the lead short of scripts/macro_table.tcl on the final database: in run 009 by 2.1
+# to 4.8 ps on 17 of the 19 macros (u_fft_bank_a_2 by 7.1 ps), so three macros that read 53.1 to 59.8 ps
+# here led by 60.2 to 62.6 ps there. The step therefore acts below 38 ps and above 55 ps as read here.
 proc eco_clock::macro_leads {} {
   variable lead_low
   variable lead_high

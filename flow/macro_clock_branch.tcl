@@ -2,8 +2,8 @@
 
 set block [ord::get_db_block]
 set branch_cell BUFx16f_ASAP7_75t_L
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set group_span 30.0
-set tap_radius 120.0
 
 # Each macro is clocked this far ahead of the mean of its neighbouring registers at the fast corner
 # (early arrivals, so the window of 40 to 60 ps on midway arrivals holds with the derates).
@@ -60,8 +60,9 @@ proc net_driver_pin {net} {
   return ""
 }
 
-# The branch buffer input on the tap, directly or through a small driver
-proc connect_branch {buffer tap stages index x y} {
+# The group's pins on the tap itself (no stage), or on the branch buffer, whose input is on the tap
+# directly (one stage) or through a small driver (two stages)
+proc connect_branch {buffer branch pins tap stages index x y} {
   set block [ord::get_db_block]
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} {
@@ -73,6 +74,10 @@ proc connect_branch {buffer tap stages index x y} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $driver_net
   }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect [expr {$stages == 0 ? $tap : $branch}]
+  }
   if {$stages == 2} {
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] macro_clock_driver_$index]
     set driver_net [odb::dbNet_create $block macro_clock_drive_$index]
@@ -82,7 +87,7 @@ proc connect_branch {buffer tap stages index x y} {
     [$driver findITerm A] connect $tap
     [$driver findITerm Y] connect $driver_net
     $input connect $driver_net
-  } else {
+  } elseif {$stages == 1} {
     $input connect $tap
   }
 }
@@ -122,10 +127,12 @@ dict for {key pins} $edges {
   lappend groups [list $net_name $group]
 }
 
+# The wire from the tap to the branch buffer adds about 0.4 ps a micron at FF, read on the trial trees
+# of the trunk (a tap 50 um farther away gave 20 ps less lead).
+set wire_delay 0.4
 set master [[ord::get_db] findMaster $branch_cell]
-set ::macro_branch_delay [dict create 1 12.0 2 22.0]
+set ::macro_branch_delay [dict create 0 2.0 1 12.0 2 22.0]
 set trees [dict create]
-set used_taps [dict create]
 set index 0
 foreach entry $groups {
   lassign $entry root group
@@ -166,29 +173,32 @@ foreach entry $groups {
   }
   set target [expr {[mean [lmap pin [dict values $neighbours] {early_arrival $pin}]] - $lead_target}]
 
-  # Candidate taps are the ungated tree nets with a pin within $tap_radius of the buffer, each feeding
-  # two branches at most, so that no tree net takes the load of many branches.
-  set candidates {}
-  foreach net [dict get $trees $root] {
-    set driver [net_driver_pin $net]
-    if {$driver eq "" || ([dict exists $used_taps [$net getName]] && [dict get $used_taps [$net getName]] >= 2)} {
-      continue
+  # Each group gets a tap buffer of its own beside its pins, fed from the macro stage of the trunk for
+  # its half and its side of the trunk line. Taps on tree nets or at the branch points, far from the
+  # east macros, gave leads from 2 to 92 ps in the trial trees of the trunk.
+  set nearest ""
+  foreach name {clk_core_trunk_north_macro_west clk_core_trunk_north_macro_east
+      clk_core_trunk_south_macro_west clk_core_trunk_south_macro_east} {
+    set stage [$block findInst $name]
+    if {$stage eq "NULL"} {
+      utl::error FLW 973 "Macro stage $name of the clock trunk not found."
     }
-    set distance ""
-    foreach iterm [$net getITerms] {
-      lassign [iterm_center $iterm] pin_x pin_y
-      set to_pin [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$distance eq "" || $to_pin < $distance} {
-        set distance $to_pin
-      }
-    }
-    if {$distance <= $tap_radius} {
-      lappend candidates [list $net [early_arrival $driver]]
+    lassign [iterm_center [$stage findITerm Y]] stage_x stage_y
+    set side [expr {[string match *_east $name] ? 1 : -1}]
+    set distance [expr {abs($stage_y - $y) + ($side * ($x - $stage_x) < 0 ? 1e6 : 0)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $stage $distance]
     }
   }
-  if {[llength $candidates] == 0} {
-    utl::error FLW 973 "No ungated clock net within $tap_radius um of the macro group at [format %.1f $x] [format %.1f $y]."
-  }
+  set tap_buffer [odb::dbInst_create $block $tap_master macro_clock_tap_$index]
+  $tap_buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y - 0.675}]]
+  $tap_buffer setPlacementStatus PLACED
+  [$tap_buffer findITerm A] connect [[[lindex $nearest 0] findITerm Y] getNet]
+  set tap_net [odb::dbNet_create $block macro_clock_tap_$index]
+  $tap_net setSigType CLOCK
+  [$tap_buffer findITerm Y] connect $tap_net
+  estimate_parasitics -placement
+  set candidates [list [list $tap_net [early_arrival [get_pins macro_clock_tap_$index/Y]] 0.0]]
 
   set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
   set branch [odb::dbNet_create $block macro_clock_$index]
@@ -200,9 +210,10 @@ foreach entry $groups {
     [lindex $pin 2] connect $branch
   }
   set clock_pins [lmap pin $group {get_pins [[[lindex $pin 2] getInst] getName]/[[[lindex $pin 2] getMTerm] getName]}]
+  set pin_iterms [lmap pin $group {lindex $pin 2}]
 
-  # The tap whose arrival plus the branch delay meets the target, with the strong buffer alone or behind
-  # a small one where that lands nearer. Each branch delay is measured on the chosen tap and the
+  # The stages whose delay after the tap meets the target: the tap buffer alone, the strong buffer
+  # beside the macros, or that behind a small one. Each branch delay is measured on the chosen tap and the
   # choice made again with it until it settles.
   set tap ""
   set stages 0
@@ -210,22 +221,22 @@ foreach entry $groups {
   for {set round 0} {$round < 4} {incr round} {
     set best ""
     foreach candidate $candidates {
-      lassign $candidate net arrival
-      foreach count {1 2} {
-        set error [expr {abs($arrival + [dict get $::macro_branch_delay $count] - $target)}]
+      lassign $candidate net arrival distance
+      foreach count {0 1 2} {
+        set error [expr {abs($arrival + [dict get $::macro_branch_delay $count] + $wire_delay * $distance - $target)}]
         if {$best eq "" || $error < [lindex $best 1]} {
-          set best [list $net $error $arrival $count]
+          set best [list $net $error $arrival $count $distance]
         }
       }
     }
     if {[lindex $best 0] eq $tap && [lindex $best 3] == $stages} {
       break
     }
-    lassign $best tap error tap_arrival stages
-    connect_branch $buffer $tap $stages $index $x $y
+    lassign $best tap error tap_arrival stages tap_distance
+    connect_branch $buffer $branch $pin_iterms $tap $stages $index $x $y
     estimate_parasitics -placement
     set macro_arrival [mean [lmap pin $clock_pins {early_arrival $pin}]]
-    dict set ::macro_branch_delay $stages [expr {$macro_arrival - $tap_arrival}]
+    dict set ::macro_branch_delay $stages [expr {$macro_arrival - $tap_arrival - $wire_delay * $tap_distance}]
     set miss [expr {abs($macro_arrival - $target)}]
     if {$settled eq "" || $miss < [lindex $settled 2]} {
       set settled [list $tap $stages $miss $macro_arrival]
@@ -235,13 +246,17 @@ foreach entry $groups {
   # Where the choice did not settle, the nearest of the measured ones stays.
   if {[lindex $settled 0] ne $tap || [lindex $settled 1] != $stages} {
     lassign $settled tap stages miss macro_arrival
-    connect_branch $buffer $tap $stages $index $x $y
+    connect_branch $buffer $branch $pin_iterms $tap $stages $index $x $y
     estimate_parasitics -placement
   }
-  dict incr used_taps [$tap getName]
+  if {$stages == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch
+  }
   utl::report [format "Macro clock branch %d: %s in %d stages from %s, lead %.1f ps at FF over %d registers, %s" \
     $index $branch_cell $stages [$tap getName] [expr {$target + $lead_target - $macro_arrival}] \
     [dict size $neighbours] [join $macros {, }]]
   incr index
 }
+
 global_connect

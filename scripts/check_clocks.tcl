@@ -10,6 +10,7 @@ set skew_limit 80.0
 set slew_corners {SS TT FF}
 set modes {func shift}
 set macro_slew_target 60.0
+set segment_budgets {trunk 120.0 branch 40.0 gate 170.0}
 set listed_failures 20
 
 # Insertion delay is the rising-edge arrival at the flop clock pins, earliest early and latest late.
@@ -41,6 +42,7 @@ proc measure_tree {corner} {
     }
     puts [format "figure insertion %s %d %.1f %.1f" $clock $count $earliest $latest]
   }
+  measure_segments
   set middles [lsort -real -index 0 $middles]
   lassign [lindex $middles 0] first first_pin
   lassign [lindex $middles end] last last_pin
@@ -56,6 +58,87 @@ proc measure_tree {corner} {
     set path [lindex $paths 0]
     puts [format "figure hold %.1f %s %s" [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# Insertion by segment of the tree: clock pin to branch point (the input of a branch buffer), branch
+# point to the clock pin of a gate or to the input of a region's ungated root buffer, and from there to
+# the flop. Each segment's worst late arrival difference is reported with its pin.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+proc late_at {inst pin} {
+  return [lindex [clock_arrival [get_pins [$inst getName]/$pin]] 2]
+}
+
+proc measure_segments {} {
+  global clocks
+  set block [ord::get_db_block]
+  foreach clock $clocks {
+    set worst [dict create trunk {0 -} branch {0 -} gate {0 -}]
+    set roots [dict create]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm CLK] getNet]
+      set root ""
+      while {$root eq ""} {
+        if {[llength [$net getBTerms]] > 0} {
+          error "no branch point above [$inst getName]"
+        }
+        set driver [driver_inst $net]
+        set name [$driver getName]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          set root [list $driver CLK]
+        } elseif {[regexp {^clk_(core|half)_branch(_[0-9]+_(west|east)(_[0-9]+|_free)?)?$} $name]} {
+          set root [list $driver A]
+        } else {
+          set input [$driver findITerm A]
+          if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "no branch point above [$inst getName]"
+          }
+          set net [$input getNet]
+        }
+      }
+      set gate_figure [expr {[lindex [clock_arrival $pin] 2] - [late_at {*}$root]}]
+      if {$gate_figure > [lindex [dict get $worst gate] 0]} {
+        dict set worst gate [list $gate_figure [$inst getName]]
+      }
+      dict set roots [lindex $root 0] [lindex $root 1]
+    }
+    if {[dict size $roots] == 0} {
+      error "$clock reaches no flop"
+    }
+    dict for {root input} $roots {
+      set branch $root
+      while {![regexp {^clk_(core|half)_branch(_[0-9]+_(west|east))?$} [$branch getName]]} {
+        set input_pin [expr {[string match ICG* [[$branch getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$branch findITerm $input_pin] getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          error "no branch point above [$root getName]"
+        }
+        set branch [driver_inst $net]
+      }
+      set branch_figure [expr {[late_at $root $input] - [late_at $branch A]}]
+      if {$branch_figure > [lindex [dict get $worst branch] 0]} {
+        dict set worst branch [list $branch_figure [$root getName]]
+      }
+      set trunk_figure [late_at $branch A]
+      if {$trunk_figure > [lindex [dict get $worst trunk] 0]} {
+        dict set worst trunk [list $trunk_figure [$branch getName]]
+      }
+    }
+    dict for {segment entry} $worst {
+      puts [format "figure segment %s %s %.1f %s" $clock $segment {*}$entry]
+    }
   }
 }
 
@@ -372,6 +455,7 @@ proc measure_session {corner mode} {
 
 proc run_check {} {
   global corners clocks insertion_limit skew_limit slew_corners modes macro_slew_target listed_failures
+  global segment_budgets
 
   if {![info exists ::env(CHECK_DB)]} {
     error "CHECK_DB is not set"
@@ -407,6 +491,7 @@ proc run_check {} {
   set rows {}
   set skews {}
   set hold ""
+  set segments {}
   set slews {}
   set slew_failures {}
   foreach mode $modes {
@@ -436,6 +521,8 @@ proc run_check {} {
           if {$skew > $skew_limit} {
             lappend failures "skew $skew ps at $corner, limit $skew_limit ps"
           }
+        } elseif {[regexp {^segment (\S+) (\S+) (\S+) (\S+)$} $line -> clock segment figure pin]} {
+          lappend segments [list $corner $clock $segment $figure $pin]
         } elseif {[regexp {^hold (\S+) (\S+) (\S+)$} $line -> slack start end]} {
           set hold [list $slack $start $end]
         } else {
@@ -473,6 +560,18 @@ proc run_check {} {
   puts [format "%-6s  %-9s  %6s  %12s  %12s" corner clock flops "earliest ps" "latest ps"]
   foreach row $rows {
     puts [format "%-6s  %-9s  %6d  %12.1f  %12.1f" {*}$row]
+  }
+  if {[llength $segments] != 3 * [llength $clocks] * [llength $corners]} {
+    error "the sessions gave [llength $segments] segment figures"
+  }
+  puts "Insertion by segment (worst of each, late arrivals; a figure over its budget is reported, the limit is the\
+    insertion delay above):"
+  puts [format "%-6s  %-9s  %-7s  %8s  %8s  %s" corner clock segment "ps" "budget" "pin"]
+  foreach entry $segments {
+    lassign $entry corner clock segment figure pin
+    set budget [dict get $segment_budgets $segment]
+    puts [format "%-6s  %-9s  %-7s  %8.1f  %8.1f  %s%s" $corner $clock $segment $figure $budget $pin \
+      [expr {$figure > $budget ? "  (over budget)" : ""}]]
   }
   foreach entry $skews {
     lassign $entry corner skew first_pin first last_pin last
