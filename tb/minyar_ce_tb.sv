@@ -57,8 +57,8 @@ module minyar_ce_tb;
   // Clocks, resets and ports
   logic         clk_core = 0;
   logic         clk_half = 0;
-  logic         rst_core_n = 0;
-  logic         rst_half_n = 0;
+  logic         rst_core_n = 1;
+  logic         rst_half_n = 1;
   logic         sample_valid = 0;
   logic         sample_start = 0;
   logic [255:0] sample_data = '0;
@@ -182,15 +182,21 @@ module minyar_ce_tb;
   );
 
   // Clocks with aligned rising edges
+  // Both reset pins fall before the first edge, because a pin that is low from time 0 has no falling
+  // edge for the synchronizers to act on, and their flops would keep their start values.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    #(period_ns / 4.0);
+    rst_core_n = 0;
+    rst_half_n = 0;
+    #(period_ns / 4.0);
     forever begin
-      #(period_ns / 2.0);
       clk_core = 1;
       clk_half = !clk_half;
       #(period_ns / 2.0);
       clk_core = 0;
+      #(period_ns / 2.0);
     end
   end
 
@@ -240,43 +246,116 @@ module minyar_ce_tb;
       @(posedge clk_core);
   endtask
 
-  // Reset monitors: readies low in reset, coef_valid low from the third cycle of a core reset
-  int core_low_run = 0;
-  int core_high_run = 0;
-  int core_last_low = 0;
-  int half_low_run = 0;
+  // Reset monitors
+  // A pin's fall asserts its domain's reset at once, and the release takes the second edge of that clock
+  // after the rise. Edges are counted from the fall (E1, E2, ...) and from the rise (R1, R2, ...).
+  int  core_low_edges = 0;
+  int  core_high_edges = 0;
+  bit  core_low_half_seen = 0;
+  int  core_high_half_edges = 0;
+  int  half_low_edges = 0;
+  int  half_high_edges = 0;
+  real core_rise_time = 0.0;
+  real half_rise_time = 0.0;
 
+  // Pins rise at a clk_core falling edge
+  task automatic release_core();
+    @(negedge clk_core);
+    rst_core_n <= 1;
+    core_rise_time = $realtime;
+  endtask
+
+  task automatic release_half();
+    @(negedge clk_core);
+    rst_half_n <= 1;
+    half_rise_time = $realtime;
+  endtask
+
+  // coef_valid low at every clk_core edge after E1 up to and including R3
   always @(posedge clk_core) begin
+    int index;
     if (!rst_core_n) begin
-      if (core_low_run >= 3 && coef_valid)
-        fail($sformatf("coef_valid high in cycle %0d of a core reset", core_low_run + 1));
-      core_low_run <= core_low_run + 1;
-      core_high_run <= 0;
+      index = (core_high_edges > 0) ? 1 : core_low_edges + 1;
+      if (index >= 2 && coef_valid)
+        fail($sformatf("coef_valid high at clk_core edge E%0d of a core reset", index));
+      core_low_edges <= index;
+      core_high_edges <= 0;
     end else begin
-      if (core_high_run <= 1 && core_last_low >= 8 && coef_valid)
-        fail("coef_valid high in the first cycle after a core reset");
-      if (core_low_run > 0)
-        core_last_low <= core_low_run;
-      core_low_run <= 0;
-      core_high_run <= core_high_run + 1;
+      index = core_high_edges + 1;
+      if (core_low_edges > 0 && index <= 3 && coef_valid)
+        fail($sformatf("coef_valid high at clk_core edge R%0d after a core reset", index));
+      core_high_edges <= index;
     end
   end
 
+  // Readies low from the fall of either pin up to and including the second clk_half edge after its
+  // rise. Responses and irq low after E1 of rst_half_n up to and including its R3.
   always @(posedge clk_half) begin
-    if (!rst_half_n)
-      half_low_run <= half_low_run + 1;
-    else
-      half_low_run <= 0;
-    if ((core_low_run >= 6 || half_low_run >= 3) && (axil_awready || axil_wready || axil_arready))
-      fail($sformatf("ready high during reset (awready %b wready %b arready %b, core reset cycles %0d, half reset cycles %0d)",
-                     axil_awready, axil_wready, axil_arready, core_low_run, half_low_run));
+    int index;
+    bit readies;
+    readies = axil_awready || axil_wready || axil_arready;
+
+    if (!rst_half_n) begin
+      index = (half_high_edges > 0) ? 1 : half_low_edges + 1;
+      if (readies)
+        fail($sformatf("ready high at clk_half edge E%0d of a register-domain reset (awready %b wready %b arready %b)",
+                       index, axil_awready, axil_wready, axil_arready));
+      if (index >= 2 && (axil_bvalid || axil_rvalid || irq))
+        fail($sformatf("bvalid %b rvalid %b irq %b at clk_half edge E%0d of a register-domain reset",
+                       axil_bvalid, axil_rvalid, irq, index));
+      half_low_edges <= index;
+      half_high_edges <= 0;
+    end else begin
+      index = half_high_edges + 1;
+      if (half_low_edges > 0 && index <= 2 && readies)
+        fail($sformatf("ready high at clk_half edge R%0d after a register-domain reset (awready %b wready %b arready %b)",
+                       index, axil_awready, axil_wready, axil_arready));
+      if (half_low_edges > 0 && index <= 3 && (axil_bvalid || axil_rvalid || irq))
+        fail($sformatf("bvalid %b rvalid %b irq %b at clk_half edge R%0d after a register-domain reset",
+                       axil_bvalid, axil_rvalid, irq, index));
+      half_high_edges <= index;
+    end
+
+    // clk_half edges of a core reset
+    if (!rst_core_n) begin
+      if (readies)
+        fail($sformatf("ready high at a clk_half edge of a core reset (awready %b wready %b arready %b)",
+                       axil_awready, axil_wready, axil_arready));
+      core_low_half_seen <= 1;
+      core_high_half_edges <= 0;
+    end else begin
+      index = core_high_half_edges + 1;
+      if (core_low_half_seen && index <= 2 && readies)
+        fail($sformatf("ready high at clk_half edge R%0d after a core reset (awready %b wready %b arready %b)",
+                       index, axil_awready, axil_wready, axil_arready));
+      core_high_half_edges <= index;
+    end
   end
 
   always @(posedge clk_core)
-    core_check_active <= rst_core_n && core_high_run >= 2 && !core_reset_pending;
+    core_check_active <= rst_core_n && core_high_edges >= 3 && !core_reset_pending;
 
   always @(posedge clk_half)
-    half_check_active <= rst_half_n && half_low_run == 0;
+    half_check_active <= rst_half_n && half_high_edges >= 3;
+
+  // Time of the first clk_half edge after a moment
+  function automatic real half_edge_after(input real moment);
+    longint index;
+    index = longint'($floor((moment - period_ns / 2.0) / (2.0 * period_ns) + 1.0e-6));
+    return period_ns / 2.0 + 2.0 * period_ns * real'(index + 1);
+  endfunction
+
+  // An access presented now is taken at the third clk_half edge after the later pin rise, or at the next edge
+  function automatic real first_take_time();
+    real half_open;
+    real core_open;
+    real presented;
+    half_open = half_edge_after(half_edge_after(half_rise_time) + 2.0 * period_ns);
+    core_open = half_edge_after(half_edge_after(core_rise_time) + 2.0 * period_ns);
+    presented = half_edge_after($realtime);
+    return (half_open > core_open) ? ((half_open > presented) ? half_open : presented)
+                                   : ((core_open > presented) ? core_open : presented);
+  endfunction
 
   // Case data
   string       case_name = "";
@@ -386,6 +465,91 @@ module minyar_ce_tb;
     end
     sequence_known = 1;
   endtask
+
+  // Sequence window service at the port
+  // A sequence access taken while no other one is owed must be answered within one pass 1 read of the
+  // memory while pass 1 reads it at most every second clk_core cycle (NUM_CMUL 1 to 3): bvalid by the
+  // fifth clk_half edge after the write is taken and rvalid by the sixth after the read. A write can
+  // therefore never still wait for the memory when a later read arrives (see the held read sweep).
+  localparam int SEQ_WRITE_LIMIT = 5;
+  localparam int SEQ_READ_LIMIT  = 6;
+
+  // Pass 1 of a pair offered to an idle block runs from about this many clk_core cycles after its last beat.
+  localparam int PASS_ONE_OFFSET = 1150;
+
+  longint      half_edge = 0;
+  bit          write_address_held = 0;
+  bit          write_data_held = 0;
+  logic [11:0] write_address_seen = '0;
+  longint      seq_write_at = -1;
+  longint      seq_read_at = -1;
+  bit          seq_write_lone = 0;
+  bit          seq_read_lone = 0;
+  int          seq_lone_count = 0;
+  int          seq_held_count = 0;
+  int          seq_longest = 0;
+
+  function automatic void seq_service(input string kind, input longint taken, input bit lone, input int limit);
+    int latency;
+    latency = int'(half_edge - taken);
+    if (!lone)
+      return;
+    seq_lone_count++;
+    if (latency == limit)
+      seq_held_count++;
+    if (latency > seq_longest)
+      seq_longest = latency;
+    if (num_cmul >= 1 && num_cmul <= 3 && latency > limit)
+      fail($sformatf("sequence %0s taken with no other sequence access owed was answered %0d clk_half edges later, limit %0d",
+                     kind, latency, limit));
+  endfunction
+
+  always @(posedge clk_half) begin
+    bit address_done;
+    bit data_done;
+    bit read_now;
+    logic [11:0] address;
+    half_edge <= half_edge + 1;
+    if (!rst_half_n) begin
+      write_address_held <= 0;
+      write_data_held <= 0;
+      seq_write_at <= -1;
+      seq_read_at <= -1;
+    end else begin
+      if (seq_write_at >= 0 && axil_bvalid) begin
+        seq_service("write", seq_write_at, seq_write_lone, SEQ_WRITE_LIMIT);
+        seq_write_at <= -1;
+      end
+      if (seq_read_at >= 0 && axil_rvalid) begin
+        seq_service("read", seq_read_at, seq_read_lone, SEQ_READ_LIMIT);
+        seq_read_at <= -1;
+      end
+
+      // A write is taken once both its address and its data are, and a read taken with it goes first.
+      read_now = axil_arvalid && axil_arready && axil_araddr[11:10] == 2'b01;
+      address_done = write_address_held || (axil_awvalid && axil_awready);
+      data_done = write_data_held || (axil_wvalid && axil_wready);
+      address = (axil_awvalid && axil_awready) ? axil_awaddr : write_address_seen;
+      if (address_done && data_done) begin
+        if (address[11:10] == 2'b01) begin
+          seq_write_at <= half_edge;
+          seq_write_lone <= (seq_read_at < 0 || axil_rvalid) && !read_now;
+        end
+        write_address_held <= 0;
+        write_data_held <= 0;
+      end else begin
+        write_address_held <= address_done;
+        write_data_held <= data_done;
+        if (axil_awvalid && axil_awready)
+          write_address_seen <= axil_awaddr;
+      end
+
+      if (read_now) begin
+        seq_read_at <= half_edge;
+        seq_read_lone <= seq_write_at < 0 || axil_bvalid;
+      end
+    end
+  end
 
   // Pair bookkeeping: every offered pair gets an outcome from DROP_COUNT
   bit     tracker_enable = 0;
@@ -1349,20 +1513,28 @@ module minyar_ce_tb;
     write_register(IRQ_STATUS, 32'hF);
   endtask
 
-  // Reset pulses at their minimum lengths (8 clk_core cycles hold 4 clk_half edges), from a clk_core falling edge
+  // Reset pulses at their minimum lengths from a clk_core falling edge: rst_core_n low across two clk_core
+  // edges, rst_half_n across two clk_half edges
   task automatic pulse_resets(input bit core, input bit half);
     @(negedge clk_core);
-    if (core)
+    if (core) begin
       begin_core_reset();
-    if (core)
       rst_core_n <= 0;
+    end
     if (half)
       rst_half_n <= 0;
-    repeat (8)
-      @(posedge clk_core);
-    @(negedge clk_core);
-    rst_core_n <= 1;
-    rst_half_n <= 1;
+    fork
+      if (core) begin
+        repeat (2)
+          @(posedge clk_core);
+        release_core();
+      end
+      if (half) begin
+        repeat (2)
+          @(posedge clk_half);
+        release_half();
+      end
+    join
   endtask
 
   // From the falling edge of a core reset, nothing in flight in the core is expected any more
@@ -1419,20 +1591,27 @@ module minyar_ce_tb;
     forget_counts();
   endtask
 
-  // An access in the first clk_half cycle after a reset is taken and served
-  task automatic first_access_read(input logic [11:0] address, input logic [31:0] expected, input string what);
-    logic [31:0] value;
+  // An access presented as a reset ends is taken at the first clk_half edge that the port allows
+  function automatic void check_take_time(input real expected, input real taken, input string what);
+    if (taken < expected - 0.01 || taken > expected + 0.01)
+      fail($sformatf("%0s: first access after the reset taken at %0.3f ns, expected at %0.3f ns", what, taken, expected));
+  endfunction
+
+  task automatic first_read(input logic [11:0] address, output logic [31:0] value, input string what);
     logic [1:0] response;
     bit ok;
-    longint start;
-    start = axil.half_cycle;
+    real expected;
+    expected = first_take_time();
     axil.read(address, value, response, ok, 0, 1);
     axil.release_reservation();
     if (!ok || response != OKAY)
       fail($sformatf("%0s: read of 0x%03h in the first cycle after the reset failed (response %b)", what, address, response));
-    if (axil.read_address_taken_at - start > 32)
-      fail($sformatf("%0s: read in the first cycle after the reset not taken for %0d cycles", what,
-                     axil.read_address_taken_at - start));
+    check_take_time(expected, axil.read_taken_time, what);
+  endtask
+
+  task automatic first_access_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    first_read(address, value, what);
     if (value !== expected)
       fail($sformatf("%0s: first read after the reset returned 0x%08h, expected 0x%08h", what, value, expected));
   endtask
@@ -1440,16 +1619,14 @@ module minyar_ce_tb;
   task automatic first_access_write(input logic [11:0] address, input logic [31:0] data, input string what);
     logic [1:0] response;
     bit ok;
-    longint start;
-    start = axil.half_cycle;
+    real expected;
+    expected = first_take_time();
     axil.write(address, data, 4'hF, response, ok, 1);
     axil.release_reservation();
     if (!ok || response != OKAY)
       fail($sformatf("%0s: write to 0x%03h in the first cycle after the reset failed (response %b)", what, address,
                      response));
-    if (axil.write_response_at - start > 40)
-      fail($sformatf("%0s: write in the first cycle after the reset not done in %0d cycles", what,
-                     axil.write_response_at - start));
+    check_take_time(expected, axil.write_taken_time, what);
   endtask
 
   // Random pairs of the case with gaps, framing errors and stray beats
@@ -1595,9 +1772,95 @@ module minyar_ce_tb;
     done_enable = 1;
   endtask
 
+  // Sequence writes during pass 1, each followed in the next clk_half cycle by a read of the same word,
+  // which must return the new word. A write whose cycle meets a pass 1 read of the memory is held there
+  // for a clk_core cycle, and the two pairs start a clk_core cycle apart, so pass 1 reads fall on both
+  // phases of clk_half.
+  task automatic sweep_write_read_in_pass_one();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_ok;
+    bit read_ok;
+    int word;
+    int held;
+    int n;
+    longint start;
+    longint write_taken;
+    longint latency;
+
+    word = 81;
+    old_value = case_sequence[word];
+    held = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      wait_idle();
+      @(posedge clk_half);
+      repeat (phase)
+        @(posedge clk_core);
+      send_pair(phase % case_pair_count, 0, n);
+      sample_idle();
+      wait_tracked();
+      if (offered_result[n] != ADMITTED)
+        fail("writes during pass 1: a pair offered to an idle block was dropped");
+
+      // The estimate in the engine uses some of the words written here.
+      done_enable = 0;
+      for (int e = done_seen; e < est_formed; e++)
+        est_done_wanted[e] = 0;
+      for (int e = out_est; e < est_formed; e++)
+        est_data_known[e] = 0;
+
+      wait_until_cycle(offered_last[n] + PASS_ONE_OFFSET);
+      for (int k = 0; k < 8; k++) begin
+        new_value = random_word();
+        @(negedge clk_core);
+        start = axil.half_cycle;
+        fork
+          axil.write(SEQUENCE + 12'(4 * word), new_value, 4'hF, write_response, write_ok, 1);
+          begin
+            wait (axil.write_address_taken_at >= start && axil.write_data_taken_at >= start);
+            @(negedge clk_core);
+            axil.read(SEQUENCE + 12'(4 * word), value, read_response, read_ok, 0, 1);
+          end
+        join
+        if (!write_ok || !read_ok || write_response != OKAY || read_response != OKAY)
+          fail($sformatf("write and read of sequence word %0d during pass 1: write (ok %0d, response %b), read (ok %0d, response %b)",
+                         word, write_ok, write_response, read_ok, read_response));
+        write_taken = (axil.write_address_taken_at > axil.write_data_taken_at) ? axil.write_address_taken_at
+                                                                                : axil.write_data_taken_at;
+        if (axil.read_address_taken_at != write_taken + 1)
+          fail($sformatf("bench: the read was taken %0d clk_half cycles after the write, not in the next cycle",
+                         axil.read_address_taken_at - write_taken));
+        if (value !== new_value)
+          fail($sformatf("sequence word %0d: read taken in the cycle after its write returned 0x%08h, expected the written 0x%08h",
+                         word, value, new_value));
+        latency = axil.write_response_at - write_taken;
+        if (latency >= SEQ_WRITE_LIMIT)
+          held++;
+        wait_cycles(4 + random_below(16));
+      end
+
+      write_register(SEQUENCE + 12'(4 * word), old_value);
+      wait_estimates(est_formed, 40000);
+      wait_idle();
+      wait_cycles(600);
+      write_register(IRQ_STATUS, 32'hF);
+      done_seen = est_formed;
+      done_enable = 1;
+    end
+    if (held == 0)
+      fail("writes during pass 1: no write was held by a pass 1 read of the memory");
+    note($sformatf("writes during pass 1: %0d of 16 held by a pass 1 read, every read after them returned the new word",
+                   held));
+  endtask
+
   // A register-domain reset cuts a sequence read that pass 1 holds in the core, and a write and then a
   // read of one word queue behind it, so the read must return the new word. Pass 1 holds the read past
-  // the reset only at NUM_CMUL = 4, where it reads the memory in every cycle.
+  // the reset only at NUM_CMUL = 4, where it reads the memory in every cycle. With fewer multipliers the
+  // core ends the cut read within seven clk_core cycles, before the first write after the reset can be
+  // taken (R3 of rst_half_n, at least nine clk_core cycles after the core took the read).
   task automatic sweep_half_reset_on_held_read();
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -1650,7 +1913,6 @@ module minyar_ce_tb;
             axil.write(SEQUENCE + 12'(4 * word), new_value, 4'hF, write_response, write_ok, 1);
             begin
               wait (axil.write_address_taken_at >= start && axil.write_data_taken_at >= start);
-              @(posedge clk_half);
               @(negedge clk_core);
               axil.read(SEQUENCE + 12'(4 * word), value, read_response, read_ok, 0, 1);
             end
@@ -1711,6 +1973,51 @@ module minyar_ce_tb;
     check_register(FRAME_COUNT, 32'h0, "FRAME_COUNT after a register reset");
   endtask
 
+  // The core takes no beat up to and including R2 of rst_core_n and runs from R3, so a pair whose start
+  // beat meets R2 leaves only stray beats, and the same pair one cycle later is taken.
+  task automatic pair_at_core_release();
+    logic [31:0] value;
+    int n;
+    int pair;
+
+    pair = random_below(case_pair_count);
+    for (int start = 2; start <= 3; start++) begin
+      wait_idle();
+      n = -1;
+      fork
+        begin
+          axil.reserve(0, 1);
+          pulse_resets(1, 0);
+          fork
+            begin
+              repeat (start - 1)
+                @(posedge clk_core);
+              if (start == 2)
+                send_beats(pair, 64);
+              else begin
+                send_pair(pair, 0, n);
+                sample_idle();
+              end
+            end
+            first_access_read(DROP_COUNT, 32'h0, $sformatf("core reset before a pair starting at R%0d", start));
+          join
+        end
+      join
+      end_core_reset();
+      wait_cycles(ADMIT_WAIT);
+      read_register(STATUS, value);
+      if (start == 2 && value != 32'h1)
+        fail($sformatf("a pair whose start beat met R2 of a core reset was taken (STATUS 0x%08h)", value));
+      check_register(DROP_COUNT, 32'h0, $sformatf("DROP_COUNT after a pair starting at R%0d of a core reset", start));
+      check_register(FRAME_COUNT, 32'h0, $sformatf("FRAME_COUNT after a pair starting at R%0d of a core reset", start));
+    end
+    wait_tracked();
+    if (offered_result[n] != ADMITTED)
+      fail("a pair starting at R3 of a core reset was not admitted");
+    wait_estimates(est_formed, 40000);
+    note("pairs at the end of a core reset: the start beat at R2 is not taken, at R3 it is");
+  endtask
+
   // Resets: each at its minimum length, in random traffic, and across sequence accesses
   task automatic test_resets();
     int pair;
@@ -1737,6 +2044,8 @@ module minyar_ce_tb;
     check_registers_kept();
     recover_estimates(2);
     note("core reset in traffic: estimates match afterwards");
+
+    pair_at_core_release();
 
     sweep_core_reset_on_sequence(1);
     sweep_core_reset_on_sequence(0);
@@ -1771,6 +2080,7 @@ module minyar_ce_tb;
     note("register reset in traffic: estimates match afterwards");
 
     sweep_half_reset_on_sequence();
+    sweep_write_read_in_pass_one();
     sweep_half_reset_on_held_read();
 
     // Both resets together
@@ -1961,6 +2271,9 @@ module minyar_ce_tb;
   // Run selection
   initial begin : main
     logic [31:0] value;
+    string start_reset;
+    int core_start_edges;
+    int half_start_edges;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1968,16 +2281,39 @@ module minyar_ce_tb;
     random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
     axil.set_ready_delay(0, seed);
 
-    // Both resets from time 0
-    rst_core_n = 0;
-    rst_half_n = 0;
-    wait_cycles(16);
-    @(posedge clk_half);
-    @(negedge clk_core);
-    rst_core_n <= 1;
-    rst_half_n <= 1;
-    wait_cycles(8);
-    read_register(ID, value);
+    // Start resets, from the pins' fall before the first clock edge. "core" and "half" hold the other
+    // reset until this one has ended, so each minimum length clears its domain's start values alone.
+    if (!$value$plusargs("start_reset=%s", start_reset))
+      start_reset = "both";
+    case (start_reset)
+      "both": begin
+        core_start_edges = 2;
+        half_start_edges = 2;
+      end
+      "core": begin
+        core_start_edges = 2;
+        half_start_edges = 8;
+      end
+      "half": begin
+        core_start_edges = 16;
+        half_start_edges = 2;
+      end
+      default:
+        fail($sformatf("unknown start_reset %0s", start_reset));
+    endcase
+    fork
+      begin
+        repeat (core_start_edges)
+          @(posedge clk_core);
+        release_core();
+      end
+      begin
+        repeat (half_start_edges)
+          @(posedge clk_half);
+        release_half();
+      end
+    join
+    first_read(ID, value, "start reset");
     if (value[31:8] != 24'h4D_4301 || value[7:0] < 1 || value[7:0] > 4)
       fail($sformatf("ID reads 0x%08h, expected 0x4D4301nn with nn = NUM_CMUL from 1 to 4", value));
     num_cmul = int'(value[7:0]);
@@ -2035,6 +2371,9 @@ module minyar_ce_tb;
     wait_cycles(8);
     if (latency_max > 0)
       note($sformatf("largest latency %0d cycles", latency_max));
+    if (seq_lone_count > 0)
+      note($sformatf("%0d sequence accesses taken alone, %0d of them held by a pass 1 read, longest %0d clk_half edges",
+                     seq_lone_count, seq_held_count, seq_longest));
     $display("BENCH PASS");
     $finish;
   end
