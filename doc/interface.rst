@@ -77,7 +77,13 @@ ignored. A read and a write that are taken in the same cycle are both served,
 the read first, so a read of the address being written returns the old value.
 Otherwise accesses are served in the order they were taken, also when a
 sequence write is still waiting for the memory, so a read taken after a
-write of the same word returns the new word.
+write of the same word returns the new word. With one to three multipliers
+(``NUM_CMUL`` 1 to 3) pass 1 leaves the memory free at least every second
+cycle, so a waiting access is served within five ``clk_core`` cycles and the
+read channel is closed until the response of the access before it is taken. A
+read of a word therefore cannot arrive while a write of it still waits. At
+``NUM_CMUL`` = 4 pass 1 reads every cycle and the write can wait, with the
+order above.
 Byte strobes are honoured by the registers. A write to the sequence window
 with a strobe other than 4'b1111 is not performed and gets SLVERR.
 
@@ -183,8 +189,8 @@ Sequence write or read during pass 1               Pass 1 reads first. The acces
                                                    cycle. A write lands between two reads of pass 1
                                                    and is used from the next read of that bin, so the
                                                    estimate in progress may use old and new terms.
-Inversion write and stream read of the coefficient The write goes first and the read follows in the
-memories in one cycle                              next free cycle. The inversion never writes bin
+Inversion write and stream read of the              The write goes first and the read follows in the
+coefficient memories in one cycle                  next free cycle. The inversion never writes bin
                                                    ``k`` before the stream has read bin ``k`` of the
                                                    previous estimate.
 ``CTRL.START`` while armed                         Ignored.
