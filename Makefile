@@ -35,7 +35,8 @@ FLOORPLAN_SCRIPTS := flow/outline.tcl flow/pins.tcl flow/post_floorplan.tcl flow
 	flow/reserve_m7.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_stacks.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
 
-CTS_SCRIPTS := flow/cts_prepare.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/macro_clock_branch.tcl
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl \
+	flow/macro_clock_branch.tcl
 
 .PHONY: synth floorplan gp place cts grt route eco final gds views ci-flow check-floorplan clean-flow
 
@@ -160,21 +161,130 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# Hand-off views: LEF abstract with the reserved M7 tracks open, and a Liberty model for each corner,
-# each written in a session of its own. The netlist, SPEF and SDC are those of the final stage.
+# Hand-off views: the final database's GDS, LEF abstract, Liberty model of each corner, netlists, SPEF
+# and the SDC of each mode, all in one folder, each written in a session of its own and each with a
+# check that fails the make. Derived constraints, figures and check reports go to VIEW_WORK.
+HANDOFF := $(WORK_HOME)/handoff
+VIEW_WORK := $(WORK_HOME)/views
 VIEW_CORNERS := SS TT FF
-views: $(RESULTS)/minyar_ce.lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/minyar_ce_$(corner).lib)
+VIEW_MODES := func shift
+VIEW_MACROS := fakeram7_64x256 fakeregfile_64x64 fakeram_256x128 fakeregfile_128x64 fakeram_256x64 fakeram7_256x32
+VIEW_OPENROAD := openroad -threads 4 -no_init -exit
+VIEW_STA := sta -threads 4 -no_init -no_splash -exit
 
-$(RESULTS)/minyar_ce.lef: $(RESULTS)/6_final.odb flow/write_views.tcl
-	MINYAR_DB=$(RESULTS)/6_final.odb MINYAR_VIEW=lef MINYAR_OUTPUT=$@ \
-		$(OPENROAD) -log $(LOGS)/6_view_lef.log flow/write_views.tcl
+# The GDS checks run in KLayout's Python module, through the interpreter that PYTHON_EXE names.
+define require_python
+@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE is not set: it must name a Python with KLayout's module (klayout.db)" >&2; exit 1; }
+endef
 
-$(RESULTS)/minyar_ce_%.lib: $(RESULTS)/6_final.odb flow/write_views.tcl
-	MINYAR_DB=$(RESULTS)/6_final.odb MINYAR_SPEF=$(RESULTS)/6_final.spef MINYAR_VIEW=lib MINYAR_CORNER=$* \
-		MINYAR_OUTPUT=$@ $(OPENROAD) -log $(LOGS)/6_view_$*.log flow/write_views.tcl
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/minyar_ce,.gds _empty_cells.txt .lef .v _physical.v .spef _README.txt \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+VIEW_FIGURES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/clock_tree_$(corner).txt)
+VIEW_CHECKS := $(VIEW_WORK)/abstract.pass $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/liberty_$(corner).pass) \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/sdc_$(mode).pass)
 
-# Sign-off: the design rebuilt to GDS and views, the sign-off command, then the project's own checks on
-# the final database. Every check runs even when an earlier one fails, and the target fails if any did.
+views: $(HANDOFF_VIEWS) $(VIEW_FIGURES) $(VIEW_CHECKS)
+
+# GDS and its empty cells
+$(HANDOFF)/minyar_ce.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@.tmp
+	mv $@.tmp $@
+
+$(HANDOFF)/minyar_ce_empty_cells.txt: $(HANDOFF)/minyar_ce.gds scripts/check_gds_cells.py
+	$(require_python)
+	$(PYTHON_EXE) scripts/check_gds_cells.py --gds $< --top minyar_ce --allowed $(VIEW_MACROS) --output $@.tmp
+	mv $@.tmp $@
+
+# LEF abstract and its check against the database
+$(HANDOFF)/minyar_ce.lef: $(RESULTS)/6_final.odb flow/write_views.tcl
+	mkdir -p $(HANDOFF) $(LOGS)
+	MINYAR_VIEW=lef MINYAR_DB=$< MINYAR_OUTPUT=$@.tmp \
+		$(VIEW_OPENROAD) -log $(LOGS)/6_view_lef.log flow/write_views.tcl
+	mv $@.tmp $@
+
+$(VIEW_WORK)/abstract.pass: $(HANDOFF)/minyar_ce.lef $(RESULTS)/6_final.odb scripts/check_abstract.tcl
+	mkdir -p $(VIEW_WORK)
+	CHECK_DB=$(RESULTS)/6_final.odb CHECK_LEF=$< \
+		$(VIEW_OPENROAD) -log $(VIEW_WORK)/abstract.log scripts/check_abstract.tcl
+	touch $@
+
+# netlists without and with the physical-only cells, and the parasitics of the one RC corner
+$(HANDOFF)/minyar_ce.v $(HANDOFF)/minyar_ce_physical.v &: $(RESULTS)/6_final.odb flow/write_views.tcl
+	mkdir -p $(HANDOFF) $(LOGS)
+	MINYAR_VIEW=netlist MINYAR_DB=$< MINYAR_OUTPUT=$(HANDOFF)/minyar_ce.v.tmp \
+		MINYAR_PHYSICAL_OUTPUT=$(HANDOFF)/minyar_ce_physical.v.tmp \
+		$(VIEW_OPENROAD) -log $(LOGS)/6_view_netlist.log flow/write_views.tcl
+	mv $(HANDOFF)/minyar_ce.v.tmp $(HANDOFF)/minyar_ce.v
+	mv $(HANDOFF)/minyar_ce_physical.v.tmp $(HANDOFF)/minyar_ce_physical.v
+
+$(HANDOFF)/minyar_ce.spef: $(RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.spef $@.tmp
+	mv $@.tmp $@
+
+$(HANDOFF)/minyar_ce_README.txt: flow/handoff_readme.txt
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# SDC of each mode and its check, read alone on the hand-off netlist
+$(HANDOFF)/minyar_ce_%.sdc: $(RESULTS)/6_final.odb $(CONSTRAINTS) flow/write_views.tcl
+	mkdir -p $(HANDOFF) $(LOGS)
+	MINYAR_VIEW=sdc MINYAR_MODE=$* MINYAR_DB=$< MINYAR_SPEF=$(RESULTS)/6_final.spef MINYAR_OUTPUT=$@.tmp \
+		$(VIEW_OPENROAD) -log $(LOGS)/6_view_$*_sdc.log flow/write_views.tcl
+	mv $@.tmp $@
+
+$(VIEW_WORK)/sdc_%.pass: $(HANDOFF)/minyar_ce_%.sdc $(HANDOFF)/minyar_ce.v scripts/check_handoff_sdc.tcl
+	mkdir -p $(VIEW_WORK)
+	CHECK_SDC=$< CHECK_NETLIST=$(HANDOFF)/minyar_ce.v \
+		$(VIEW_STA) scripts/check_handoff_sdc.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { cat $(VIEW_WORK)/sdc_$*.log; exit 1; }
+	grep -E "^(SDC|ports|registers)" $(VIEW_WORK)/sdc_$*.log
+	touch $@
+
+# Liberty model of each corner from the derived constraints, and its check against the netlist and
+# the insertion figures of the clock check. The clock check's limits are judged in own-checks, so
+# its exit status is ignored here, and the Liberty check fails when the figures are missing.
+$(VIEW_WORK)/minyar_ce_model.sdc: $(HANDOFF)/minyar_ce_func.sdc flow/write_views.tcl
+	mkdir -p $(VIEW_WORK)
+	MINYAR_VIEW=model_sdc MINYAR_SDC=$< MINYAR_OUTPUT=$@.tmp tclsh flow/write_views.tcl
+	mv $@.tmp $@
+
+$(HANDOFF)/minyar_ce_%.lib $(VIEW_WORK)/clock_tree_%.txt: $(RESULTS)/6_final.odb $(VIEW_WORK)/minyar_ce_model.sdc \
+		flow/write_views.tcl
+	mkdir -p $(HANDOFF) $(LOGS)
+	MINYAR_VIEW=lib MINYAR_CORNER=$* MINYAR_DB=$< MINYAR_SPEF=$(RESULTS)/6_final.spef \
+		MINYAR_SDC=$(VIEW_WORK)/minyar_ce_model.sdc MINYAR_PORT_SDC=$(HANDOFF)/minyar_ce_func.sdc \
+		MINYAR_FIGURES=$(VIEW_WORK)/clock_tree_$*.txt MINYAR_OUTPUT=$(HANDOFF)/minyar_ce_$*.lib.tmp \
+		$(VIEW_OPENROAD) -log $(LOGS)/6_view_$*.log flow/write_views.tcl
+	mv $(HANDOFF)/minyar_ce_$*.lib.tmp $(HANDOFF)/minyar_ce_$*.lib
+
+$(VIEW_WORK)/check_clocks.txt: $(RESULTS)/6_final.odb scripts/check_clocks.tcl scripts/check_procs.tcl $(CONSTRAINTS)
+	mkdir -p $(VIEW_WORK)
+	-CHECK_DB=$< CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_WORK=$(VIEW_WORK)/clocks \
+		tclsh scripts/check_clocks.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
+
+$(VIEW_WORK)/liberty_%.pass: $(HANDOFF)/minyar_ce_%.lib $(VIEW_WORK)/clock_tree_%.txt $(HANDOFF)/minyar_ce.v \
+		$(VIEW_WORK)/check_clocks.txt scripts/check_liberty.tcl
+	CHECK_LIBERTY=$< CHECK_CORNER=$* CHECK_NETLIST=$(HANDOFF)/minyar_ce.v \
+		CHECK_PHYSICAL_NETLIST=$(HANDOFF)/minyar_ce_physical.v CHECK_FIGURES=$(VIEW_WORK)/clock_tree_$*.txt \
+		CHECK_CLOCKS=$(VIEW_WORK)/check_clocks.txt \
+		$(VIEW_STA) scripts/check_liberty.tcl > $(VIEW_WORK)/liberty_$*.log 2>&1 || { cat $(VIEW_WORK)/liberty_$*.log; exit 1; }
+	grep -v "^Warning" $(VIEW_WORK)/liberty_$*.log
+	touch $@
+
+# Hand-off check: the views under a small test top, placed and routed over the block, its boundary
+# timing with the Liberty models against the flat netlist and SPEF, and the GDS merge
+HANDOFF_DIR := $(WORK_HOME)/handoff
+.PHONY: handoff-check
+handoff-check: views
+	$(require_python)
+	PYTHON_EXE=$(PYTHON_EXE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RTL="$(RTL_FILES)" HANDOFF_WORK=$(WORK_HOME)/checks/handoff \
+		tclsh scripts/handoff_check.tcl
+
+# Sign-off: the design rebuilt to GDS and views, the sign-off command, the project's own checks on the
+# final database, then the hand-off check of the views. Every check runs even when an earlier one fails,
+# and the target fails if any did.
 FINAL_DB := $(RESULTS)/6_final.odb
 FINAL_SPEF := $(RESULTS)/6_final.spef
 FINAL_CHECKS := $(WORK_HOME)/checks/final
@@ -185,6 +295,7 @@ signoff: $(RESULTS)/6_final.gds views $(REPORTS)/6_final_checks.txt
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 own-checks:
@@ -200,6 +311,7 @@ own-checks:
 	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_WORK=$(FINAL_CHECKS)/macros \
 		tclsh scripts/macro_table.tcl --output $(FINAL_CHECKS)/macro_clocks.rst \
 		--compare doc/macro_clocks.rst || status=1; \
+	$(MAKE) --no-print-directory reset-random || status=1; \
 	exit $$status
 
 # CI: the flow through global placement, then its failure rules and the floorplan check
@@ -219,7 +331,7 @@ clean-flow:
 # Model, bench and the checks that CI runs on every landing
 SIGNOFF_CONFIG := signoff/minyar_ce.toml
 
-.PHONY: model-check bench early ci
+.PHONY: model-check bench early ci reset-random
 
 model-check:
 	python3 model/gen_cases.py --check
@@ -228,7 +340,11 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
+# The reset tests on ten seeds of random register values, the bench built once with Verilator
+reset-random:
+	tclsh scripts/reset_random.tcl -work $(CURDIR)/build/reset_random -threads 4
+
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 
-ci: model-check bench ci-flow early
+ci: model-check bench reset-random ci-flow early
