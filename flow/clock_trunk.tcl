@@ -17,8 +17,10 @@ proc place_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A net is never named like an instance: in a SPEF, the nodes of such a net read as pins of that
+# instance, and the net loses its parasitics.
 proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -203,7 +205,7 @@ proc add_stage {name x y input_net} {
   [$stage findITerm A] connect $input_net
   set output_net [new_net $name]
   [$stage findITerm Y] connect $output_net
-  assign_ndr -ndr clock_trunk -net $name
+  assign_ndr -ndr clock_trunk -net [$output_net getName]
   return $output_net
 }
 
@@ -325,7 +327,7 @@ set half_branch_net [new_net clk_half_branch]
 foreach iterm $half_sinks {
   $iterm connect $half_branch_net
 }
-lappend tree_nets clk_half_branch
+lappend tree_nets [$half_branch_net getName]
 utl::report [format "Clock trunk: x %.1f um, %d rows of %.1f um, %d branch points" \
   $trunk_x $row_count $row_height [dict size $branch_points]]
 

@@ -194,7 +194,7 @@ foreach entry $groups {
   $tap_buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y - 0.675}]]
   $tap_buffer setPlacementStatus PLACED
   [$tap_buffer findITerm A] connect [[[lindex $nearest 0] findITerm Y] getNet]
-  set tap_net [odb::dbNet_create $block macro_clock_tap_$index]
+  set tap_net [odb::dbNet_create $block macro_clock_tap_${index}_net]
   $tap_net setSigType CLOCK
   [$tap_buffer findITerm Y] connect $tap_net
   estimate_parasitics -placement

@@ -114,7 +114,10 @@ proc load_corner {corner database spef {mode func}} {
   if {$spef ne ""} {
     read_spef $spef
   } else {
+    # Clock wires on M5, as the tree was built: the platform's clock wire estimate read 453 ps of
+    # insertion on run 009's tree, which routed at 359 ps, and M5 read 373 ps.
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
   set ::clock_tree_built 1
