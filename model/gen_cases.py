@@ -740,8 +740,9 @@ def compare_trees(expected, actual):
     for root, _, files in os.walk(actual):
         for name in files:
             relative = os.path.relpath(os.path.join(root, name), actual)
-            # the check scripts keep their own bad-input cases beside ours
-            if relative.startswith("checks" + os.sep) or relative == "floorplan_faults.tcl":
+            # the check scripts keep their own bad-input cases, and the hand-off test top its inputs, beside ours
+            if (relative.startswith("checks" + os.sep) or relative.startswith("handoff_top" + os.sep)
+                    or relative == "floorplan_faults.tcl"):
                 continue
             if not os.path.exists(os.path.join(expected, relative)):
                 differences.append(f"not generated {relative}")
