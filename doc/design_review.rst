@@ -102,11 +102,10 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - Both trees are built to one insertion target and balanced together.
      - ``scripts/check_clocks.tcl`` on the routed database, runs 005, 007,
        008 and 009
-     - fails on insertion: 359.3 ps at SS in run 009 (260.4 ps at FF), set
-       by the ungated register tree behind six delay buffers of the tree
-       builder; skew 70.2 ps at SS and 60.8 ps at FF passes. The flow
-       places only a root buffer at each clock pin: the scripted trunk of
-       the plan is not built yet (``runs/009_make_signoff.rst``)
+     - run 009 failed on insertion: 359.3 ps at SS (260.4 ps at FF), see D5;
+       skew 70.2 ps at SS and 60.8 ps at FF passed. The scripted trunk of
+       run 010 reads 328.0 ps, 60.0 ps of skew and +7.3 ps of clk_half to
+       clk_core hold at global route; not yet through a full run
    * - R11
      - The macro clock pins (800 fF in all) on a leaf buffer break the clock
        slew, and without an offset every macro input misses hold at the fast
@@ -115,10 +114,11 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - A macro branch two levels above the leaves, one strong buffer for each
        macro group, leading by 40 to 60 ps.
      - ``doc/macro_clocks.rst`` and the clock check, runs 007, 008 and 009
-     - fails: 16 of 19 macros in the lead window at FF in run 009, after
-       the ECO's macro lead step (the other three lead by 60.2 to 62.6 ps),
-       macro clock slew 55.6 ps at TT, every macro path meets setup and
-       hold
+     - run 009 failed: 16 of 19 macros in the lead window at FF (the other
+       three at 60.2 to 62.6 ps), macro clock slew 55.6 ps at TT, every
+       macro path met setup and hold. Run 010 feeds each macro group from a
+       tap beside its pins on macro stages of the trunk: 38.6 to 56.0 ps at
+       the tree stage; not yet through a full run
    * - R12
      - A hand-built lower tree leaves gated branches unbalanced (84 ps of
        skew with 72 gates).
@@ -126,8 +126,11 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - Only the trunk and branch points are placed by script.
      - ``scripts/check_clocks.tcl`` and ``signoff run``, runs 005, 007, 008
        and 009
-     - passes in run 009: 70.2 ps of skew at SS, 60.8 ps at FF; the tree
-       builder builds and pads every gated net below the root buffers
+     - passed in run 009 (70.2 ps at SS, 60.8 ps at FF). With the trunk the
+       builder works below the branch points only and no longer balances
+       gated nets against each other, so ``flow/clock_balance.tcl`` puts
+       delay cells at the roots of early groups: 60.0 ps at SS and 45.7 ps at
+       FF at global route in run 010
    * - R13
      - The first band table left 0.3 to 1.75 um between macro pin edges and
        their logic.
@@ -168,4 +171,58 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - The core ignores register-domain commands while that domain is in
        reset.
      - ``resets``
+     - passes
+   * - D5
+     - Run 009's routed tree put its latest flop at 359.3 ps at SS. No trunk
+       was built: the tree builder hung 58 gates, several serving flops
+       across the whole die, on the clock pin, padded the ungated flops
+       with six delay buffers to the slowest gate and reached the latest
+       flop over a 130 um leaf wire.
+     - high
+     - A trunk and branch points placed by script, gates copied so that
+       each serves one region, groups over 300 flops halved, the tree built
+       below the branch points, and insertion budgeted by segment (120, 40
+       and 170 ps, 330 ps aimed at).
+     - ``scripts/check_clocks.tcl`` by segment, runs 009 and 010
+     - open: 328.0 ps at SS at global route in run 010, trunk segment
+       142.9 ps over its 120 ps share. Its detailed route stopped at 27
+       rect-only violations from the trunk nets' double width, now double
+       spacing only; the routed figure comes from the next full run
+   * - D6
+     - From random register values the two-flop reset synchronizer read as
+       released for the first edges while its pin was low, and the logic
+       behind it ran on random state (``cordic_fit.sv`` line 249 fired on
+       Verilator seeds 4 and 5).
+     - high
+     - The synchronizer flops are set as soon as the pin falls and release
+       on the second edge of their clock. Minimum lengths are now 2 cycles
+       of each domain's clock.
+     - ``make reset-random`` (ten seeds, in CI), ``resets``, four-state
+       simulation
+     - passes; fails on all ten seeds with the old synchronizer
+   * - D7
+     - The register port sampled the core reset on ``clk_half`` and could
+       take a transfer at the first ``clk_half`` edge of a core reset.
+     - medium
+     - ``rst_core_n`` also drives a synchronizer in ``clk_half`` that closes
+       the readies as soon as the pin falls.
+     - ``resets``
+     - passes
+   * - D8
+     - The mutant of ``regs.sv`` line 195 (a waiting read passes a waiting
+       write) survives at ``NUM_CMUL`` = 2.
+     - low
+     - None needed: at ``NUM_CMUL`` 1 to 3 a waiting access is served within
+       five cycles and the read channel stays closed meanwhile, so a read
+       cannot meet a waiting write of the same word (interface
+       specification, Register port).
+     - port assertion in every run, ``resets`` at ``NUM_CMUL`` = 4
+     - listed: survives at 2, caught at 4
+   * - D9
+     - Clock nets named like the buffers that drive them lost their
+       parasitics when read from a SPEF (every node read as a pin of the
+       buffer), so a check read the tree 88 ps early.
+     - medium
+     - The trunk and branch nets are named ``<cell>_net``.
+     - global-route check of run 010
      - passes

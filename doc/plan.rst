@@ -617,7 +617,8 @@ row into a region west and a region east of the trunk line. Each region has a
 branch point at the middle of its clock sinks, fed from its half's stage, so
 every branch point is four cells and about the same length of trunk wire from
 its pin, and the regions need no padding to match each other. The trunk nets
-are routed at twice the width and spacing. ``flow/clock_trunk.tcl`` places the
+keep twice the spacing from other wires (not twice the width, because every
+routing layer is rect-only). ``flow/clock_trunk.tcl`` places the
 trunk and the branch points, finding the pins, the banks and the clock sinks by
 query.
 

@@ -209,8 +209,10 @@ proc add_stage {name x y input_net} {
   return $output_net
 }
 
-# Trunk nets are routed at twice the width and spacing, which halves their resistance.
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Trunk nets keep twice the spacing from other wires. Twice the width as well left the detailed route
+# of a trial with 27 rect-only violations on M4 and M5 after 23 iterations: every layer from M2 to M7
+# is rect-only, and a wide wire meeting a via or a pin of normal width breaks the rule.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 
 proc pin_center {port_name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $port_name] getBPins] 0] getBBox]
