@@ -671,6 +671,11 @@ With ``COEF_SHIFT`` at 23 the coefficients are the inverse channel times
 with a sequence word of nearly unit magnitude at that bin and 0.5 elsewhere.
 
 {table}
+
+Three entries are written by hand and are not generated: ``checks/`` and
+``floorplan_faults.tcl`` make the bad inputs of the project's own checks, and
+``handoff_top/`` holds the test top of ``scripts/handoff_check.tcl`` with its
+faults.
 """
 
 PURPOSE = {
