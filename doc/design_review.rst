@@ -101,11 +101,10 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - high
      - Both trees are built to one insertion target and balanced together.
      - ``scripts/check_clocks.tcl`` on the routed database, runs 005, 007,
-       008 and 009
-     - run 009 failed on insertion: 359.3 ps at SS (260.4 ps at FF), see D5;
-       skew 70.2 ps at SS and 60.8 ps at FF passed. The scripted trunk of
-       run 010 reads 328.0 ps, 60.0 ps of skew and +7.3 ps of clk_half to
-       clk_core hold at global route; not yet through a full run
+       008, 009 and 011
+     - passes in run 011: 320.0 ps at SS and 233.0 ps at FF, skew 55.4 ps
+       at SS and 43.9 ps at FF, clk_half to clk_core hold +18.8 ps at FF.
+       Run 009 had failed on insertion (359.3 ps), see D5
    * - R11
      - The macro clock pins (800 fF in all) on a leaf buffer break the clock
        slew, and without an offset every macro input misses hold at the fast
@@ -113,24 +112,23 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - high
      - A macro branch two levels above the leaves, one strong buffer for each
        macro group, leading by 40 to 60 ps.
-     - ``doc/macro_clocks.rst`` and the clock check, runs 007, 008 and 009
-     - run 009 failed: 16 of 19 macros in the lead window at FF (the other
-       three at 60.2 to 62.6 ps), macro clock slew 55.6 ps at TT, every
-       macro path met setup and hold. Run 010 feeds each macro group from a
-       tap beside its pins on macro stages of the trunk: 38.6 to 56.0 ps at
-       the tree stage; not yet through a full run
+     - ``doc/macro_clocks.rst`` and the clock check, runs 007, 008, 009 and
+       011
+     - run 011 failed: 13 of 19 macros in the lead window at FF (the five
+       running-average banks at 23.0 to 32.6 ps, ``u_coef_mem_1`` at 38.0
+       ps), macro clock slew 33.2 ps at TT, every macro path meets setup
+       and hold at SS and FF (see D10)
    * - R12
      - A hand-built lower tree leaves gated branches unbalanced (84 ps of
        skew with 72 gates).
      - medium
      - Only the trunk and branch points are placed by script.
-     - ``scripts/check_clocks.tcl`` and ``signoff run``, runs 005, 007, 008
-       and 009
-     - passed in run 009 (70.2 ps at SS, 60.8 ps at FF). With the trunk the
+     - ``scripts/check_clocks.tcl`` and ``signoff run``, runs 005, 007, 008,
+       009 and 011
+     - passes in run 011 (55.4 ps at SS, 43.9 ps at FF). With the trunk the
        builder works below the branch points only and no longer balances
        gated nets against each other, so ``flow/clock_balance.tcl`` puts
-       delay cells at the roots of early groups: 60.0 ps at SS and 45.7 ps at
-       FF at global route in run 010
+       delay cells at the roots of early groups (10 in run 011)
    * - R13
      - The first band table left 0.3 to 1.75 um between macro pin edges and
        their logic.
@@ -183,11 +181,10 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
        each serves one region, groups over 300 flops halved, the tree built
        below the branch points, and insertion budgeted by segment (120, 40
        and 170 ps, 330 ps aimed at).
-     - ``scripts/check_clocks.tcl`` by segment, runs 009 and 010
-     - open: 328.0 ps at SS at global route in run 010, trunk segment
-       142.9 ps over its 120 ps share. Its detailed route stopped at 27
-       rect-only violations from the trunk nets' double width, now double
-       spacing only; the routed figure comes from the next full run
+     - ``scripts/check_clocks.tcl`` by segment, runs 009, 010 and 011
+     - passes in run 011: 320.0 ps at SS on the final database. The trunk
+       (148.4 ps) and branch (76.7 ps) segments stay over their shares and
+       the gate segment (125.7 ps) under it
    * - D6
      - From random register values the two-flop reset synchronizer read as
        released for the first edges while its pin was low, and the logic
@@ -226,3 +223,17 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - The trunk and branch nets are named ``<cell>_net``.
      - global-route check of run 010
      - passes
+   * - D10
+     - Clocked from taps on the east macro stages of the trunk, the five
+       running-average banks led their registers by 39.6 to 47.7 ps at FF
+       at the tree stage and by 23.0 to 32.6 ps on the final database,
+       because the registers came in about 40 ps earlier once routed and
+       the taps, over 120 to 200 um of macro-stage wire, about 20 ps.
+     - medium
+     - None yet. Every macro path keeps positive slack (least hold 11.6 ps
+       at FF on ``u_average_mem_2``), so the hold margin that the lead was
+       to give is carried by hold buffers instead. A macro stage with a
+       repeater, or an ECO step that removes a stage buffer when a lead is
+       short, is the next step.
+     - ``doc/macro_clocks.rst``, run 011
+     - open

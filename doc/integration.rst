@@ -4,7 +4,7 @@ Minyar-CE integration notes
 Minyar-CE is the data-aided 2x2 channel estimator of the 800G coherent DSP,
 which has one instance of it. It is delivered as one flat hard block,
 ``minyar_ce``, in ASAP7 at 1.0 GHz, with 19 SRAM macros and 13,775 um2 of
-standard cells in run 009. The function and the ports are in the Minyar-CE
+standard cells in run 011. The function and the ports are in the Minyar-CE
 specification and the Minyar-CE interface specification.
 
 Views
@@ -33,8 +33,8 @@ File                           Contents
 
 ``make views`` fails when the check of the abstract, of a model or of an SDC
 fails. ``make signoff`` rebuilds the block from the RTL to GDS and views,
-then runs the sign-off command and the project's own checks (4 h 38 min at
-8 threads in run 009). ``make handoff-check`` puts the views under a small
+then runs the sign-off command and the project's own checks (5 h 34 min
+at 8 threads in run 011). ``make handoff-check`` puts the views under a small
 test top of our own and passes only when all of these hold:
 
 - Every port bit of the RTL has the same direction in the netlist, the LEF
@@ -62,7 +62,7 @@ top's.
 
 Every signal pin is 0.024 um wide and reaches 0.24 um in from the die edge.
 The table gives pin centres from the block's south-west corner, as placed in
-run 009.
+runs 009 and 011, whose abstracts have every pin in the same place.
 
 =====  =====  ==========================================  ==================  ========
 Edge   Layer  Pins, in order                              Centres (um)        Pitch
@@ -88,7 +88,7 @@ M8 straps. On M7 one track in three is kept free of block wiring for chip
 buses running north-south. The first M7 track of the block lies at
 x = 0.016 um from its origin (pitch 0.064 um), and the reserved tracks are
 the first of every three from there, at 0.016 + 0.192k um. The abstract of
-run 009 opens 951 of them, each over its width and one spacing on either
+run 011 opens 951 of them, each over its width and one spacing on either
 side. The 0.096 um strips between them carry ``DESIGNRULEWIDTH 0.032``, the
 minimum width, because they would otherwise draw the kit's wide-metal
 spacing of 0.072 um and close the tracks. Every block shape on M7 beside a
@@ -99,12 +99,12 @@ Power
 -----
 
 The supply pins are the block's M9 straps, 1.6 um wide, running north-south
-from y = 2.151 to 233.829 um. In run 009 there are 16 ``VDD`` straps from
+from y = 2.151 to 233.829 um. In run 011 there are 16 ``VDD`` straps from
 x = 8.76 um and 17 ``VSS`` straps from x = 3.36 um, each at a pitch of
 10.8 um.
 
 Static IR drop is limited to 3% per rail at SS. The block's analysis gave
-1.54% at 145.6 mW of workload power in run 009, with 3 mW for each 64x256
+1.54% at 146.4 mW of workload power in run 011, with 3 mW for each 64x256
 and 256x128 macro and 1.5 mW for each of the others. The limit is shared down
 the hierarchy, so the top's own drop to the M9 straps adds to the block's,
 and the two together must stay within it.
@@ -117,8 +117,8 @@ at 500 MHz from the same source, with their rising edges aligned at the
 pins. They are related and timed together, so every path between them is a
 single-cycle path of 1 ns and the SDC sets no clock groups. The constraints
 assume no skew between the two pins, so any skew the top leaves there comes
-off the margin between the clocks, which was +13.0 ps of hold at FF in run
-009.
+off the margin between the clocks, which was +18.8 ps of hold at FF in run
+011.
 
 Each model carries the block's clock insertion as ``min_clock_tree_path``
 and ``max_clock_tree_path``, the earliest early and latest late arrival at
@@ -128,21 +128,17 @@ constraints put on each clock pin as its driving cell. The other arcs count
 from an ideal edge at the pin. The top balances its own tree against these
 figures.
 
-The table gives the rising-edge figures of run 009, read from the views
-rebuilt from its final database, where the ``BUFx4`` adds 7.8 to 10.4 ps on
-``clk_core`` and 5.3 to 6.5 ps on ``clk_half`` at SS. The models also carry
-the falling edge. The clock tree has since been rebuilt with the trunk and
-branch points of the Minyar-CE specification (section Clock distribution),
-so the models of the release run carry the current figures, and this table
-is regenerated from them.
+The table gives the rising-edge figures of run 011, read from its views.
+They equal the clock check's figures on the final database. The models also
+carry the falling edge.
 
 ======  ==========================  ==========================
 Corner  ``clk_core`` (ps)           ``clk_half`` (ps)
         earliest, latest            earliest, latest
 ======  ==========================  ==========================
-SS      244.0, 359.3                269.8, 321.2
-TT      193.8, 292.9                208.3, 251.1
-FF      168.6, 260.4                174.9, 213.6
+SS      221.8, 320.0                249.8, 304.7
+TT      179.6, 261.2                199.4, 245.9
+FF      158.7, 233.0                172.7, 215.4
 ======  ==========================  ==========================
 
 Every arc of the models carries the block's derates (5% on cells and nets,
@@ -229,8 +225,8 @@ Full scan uses 16 chains, each within one clock domain, on ``scan_enable``,
 flops are ``SDFHx*`` cells with only a QN output, so the chains invert, and
 the patterns must take each chain's inversions from the netlist. The six reset
 synchronizer flops have an asynchronous set and no scan twin in the kit, so
-they are outside the chains. In run 009 the scan shift simulation on the
-final netlist shifted all 16 chains (11,861 flops) in 1,582 cycles at
+they are outside the chains. In run 011 the scan shift simulation on the
+final netlist shifted all 16 chains (11,856 flops) in 1,580 cycles at
 100 MHz.
 
 What rests on estimates
@@ -255,28 +251,30 @@ Each macro is clocked 40 to 60 ps ahead of its neighbouring registers at FF
 clock arrivals lists, for each of the 19 macros at SS and FF, the arrival at
 its clock pin, the mean arrival at its neighbouring registers, the offset
 between them, the number of those registers, and the worst setup and hold
-slack of the macro's own paths. It holds the figures of
-run 009, and ``make signoff`` compares every later database with it. In run
-009 the least margins through a macro were 53.9 ps of setup at SS and
-10.2 ps of hold at FF, both on ``u_capture_mem_0``, and both rest on the
-derated typical view.
+slack of the macro's own paths. It holds the figures of run 011, and
+``make signoff`` compares every later database with it. In run 011 the
+least margins through a macro were 154.0 ps of setup at SS on
+``u_average_mem_0`` and 11.6 ps of hold at FF on ``u_average_mem_2``, and
+both rest on the derated typical view.
 
 Open items
 ----------
 
-Run 009 signed the block off (setup +7.0 ps at SS, hold +5.6 ps at FF) with
-two of the specification's own clock targets missed.
+Release 1.0 is run 011. The sign-off command passed every check but the
+record of its own figures, which was renewed from the same database, and
+one target of the Minyar-CE specification's own clock plan is missed.
 
-=================  ========================  ===========  ========  =========
-Target             Where                     Limit        Run 009   Missed by
-=================  ========================  ===========  ========  =========
-Clock insertion    ``clk_core`` at SS        350 ps       359.3 ps  9.3 ps
-Macro clock ahead  ``u_coef_mem_0`` at FF    40 to 60 ps  62.6 ps   2.6 ps
-Macro clock ahead  ``u_fft_bank_b_2`` at FF  40 to 60 ps  61.0 ps   1.0 ps
-Macro clock ahead  ``u_fft_bank_a_2`` at FF  40 to 60 ps  60.2 ps   0.2 ps
-=================  ========================  ===========  ========  =========
+==================  =============================  ===========  ===========  =========
+Target              Where                          Limit        Run 011      Missed by
+==================  =============================  ===========  ===========  =========
+Macro clock ahead   ``u_average_mem_0`` to ``_4``  40 to 60 ps  23.0 to      7.4 to
+                    at FF                                       32.6 ps      17.0 ps
+Macro clock ahead   ``u_coef_mem_1`` at FF         40 to 60 ps  38.0 ps      2.0 ps
+==================  =============================  ===========  ===========  =========
 
-The latest flop at SS in run 009 was ``u_bin_unit.u_control.seq_wdata[31]``
-on the tree of the ungated registers. The other 16 macros were within the
-window, and every macro path met setup and hold at SS and FF. The clock tree
-has been rebuilt since run 009, and the release run measures both again.
+The five running-average banks are clocked from taps on the east macro
+stages of the trunk, whose long wires make them later than planned once
+routed. Their input paths meet hold through hold buffers instead of the
+lead. The other 13 macros are within the window, and every macro path meets
+setup and hold at SS and FF. The block's clock insertion (320.0 ps at SS)
+meets the 350 ps of the specification.

@@ -67,33 +67,34 @@ Signal                      Dir  Function
 ``load_done``               in   pulse, the FFT has read its last row
 ``drop_event``,             out  pulses, a pair dropped, a framing error
 ``frame_event``
-``armed``, ``pair_pending``  out  levels, for ``STATUS``
+``armed``,                  out  levels, for ``STATUS``
+``pair_pending``
 ==========================  ===  ========================================================
 
 fft
 ---
 
-==============================  ===  ===================================================
-Signal                          Dir  Function
-==============================  ===  ===================================================
-capture signals                      as above, other direction
-``bank_read[7:0]``,             out  the eight banks, A0 to A3 then B0 to B3
+================================  ===  ===================================================
+Signal                            Dir  Function
+================================  ===  ===================================================
+capture signals                        as above, other direction
+``bank_read[7:0]``,               out  the eight banks, A0 to A3 then B0 to B3
 ``bank_read_addr[7:0][5:0]``,
 ``bank_read_data[7:0][63:0]``,
 ``bank_write[7:0]``,
 ``bank_write_addr[7:0][5:0]``,
 ``bank_write_data[7:0][63:0]``,
 ``bank_write_mask[7:0][63:0]``
-``spectra_valid``               out  level, the banks hold the four spectra of a pair
-``spectra_first``,              out  tags of that pair
+``spectra_valid``                 out  level, the banks hold the four spectra of a pair
+``spectra_first``,                out  tags of that pair
 ``spectra_final``
-``spectra_read``,               in   read bin ``spectra_bin``
+``spectra_read``,                 in   read bin ``spectra_bin``
 ``spectra_bin[7:0]``
-``spectra_data[127:0]``         out  ``{Y2, X2, Y1, X1}``, each ``{Q, I}``, exactly two
-                                     cycles after ``spectra_read``
-``spectra_release``             in   pulse, pass 1 has read every bin
-``busy``                        out  level, loading, transforming or holding spectra
-==============================  ===  ===================================================
+``spectra_data[127:0]``           out  ``{Y2, X2, Y1, X1}``, each ``{Q, I}``, exactly two
+                                       cycles after ``spectra_read``
+``spectra_release``               in   pulse, pass 1 has read every bin
+``busy``                          out  level, loading, transforming or holding spectra
+================================  ===  ===================================================
 
 bin_unit
 --------

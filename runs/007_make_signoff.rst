@@ -83,7 +83,7 @@ Hold endpoints missed at FF        1               10              0
 Data pins over their slew limit    3 (320.4 ps)    5 (385.7 ps)    0
 Flop clock pins over 60 ps at TT   22 (82.0 ps)    0               0
 Port register skew at SS           61.5 ps         within 50 ps    50 ps
-Netlist against the RTL            1,636 unmatched pass            --
+Netlist against the RTL            fail (1,636)    pass            --
 Insertion at SS, own check         359.9 ps        374.7 ps        350 ps
 Skew at SS / FF, own check         101.7 / 79.9    83.5 / 60.3     80 ps
 clk_half to clk_core hold at FF    +12.7 ps        +12.8 ps        0

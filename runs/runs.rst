@@ -19,5 +19,7 @@ Run  What                                                   Stage       WNS (ps)
 009  make signoff, SIGNOFF PASS, insertion 359.3 ps missed  final       +7.0      0         +5.6       0         0    13,775 um2
 010  trunk trials E1 to E9, tree stage only, best 337.5 ps  clock tree  --        --        --         --        --   --
 010  trunk trial T13, insertion 328.0 ps                    global rt.  -78.1     -2,219.9  +2.7       0         --   --
-010  T13 detailed route, stopped, wide trunk nets         route       --        --        --         --        27   --
+010  T13 detailed route, stopped, wide trunk nets           route       --        --        --         --        27   --
+011  make signoff, scripted trunk, at global route          global rt.  -35.2     -285.7    +18.9      0         --   --
+011  release 1.0, SIGNOFF OPEN (record), insertion 320 ps   final       +11.9     0         +9.7       0         0    13,749 um2
 ===  =====================================================  ==========  ========  ========  =========  ========  ===  ====================

@@ -1,16 +1,16 @@
 name,figure,value
 minyar_ce,bench_latency_cycles,6172
 minyar_ce,bench_pair_cycles,2046
-minyar_ce,cell_area_um2,13774.5
+minyar_ce,cell_area_um2,13748.8
 minyar_ce,core_area_um2,41294.3
 minyar_ce,die_area_um2,43083.8
-minyar_ce,excepted_endpoints,8
-minyar_ce,exceptions,6
-minyar_ce,hold_slack_ns,0.005631
+minyar_ce,excepted_endpoints,12
+minyar_ce,exceptions,7
+minyar_ce,hold_slack_ns,0.009709
 minyar_ce,max_delays_ns,1
 minyar_ce,period_ns,1
-minyar_ce,power_mw,145.58
-minyar_ce,setup_slack_ns,0.007031
-minyar_ce,synth_cells,87704
-minyar_ce,timed_endpoints,53414
-minyar_ce,wire_length_um,691742
+minyar_ce,power_mw,146.413
+minyar_ce,setup_slack_ns,0.011906
+minyar_ce,synth_cells,87745
+minyar_ce,timed_endpoints,53664
+minyar_ce,wire_length_um,697721
