@@ -225,15 +225,19 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - passes
    * - D10
      - Clocked from taps on the east macro stages of the trunk, the five
-       running-average banks led their registers by 39.6 to 47.7 ps at FF
-       at the tree stage and by 23.0 to 32.6 ps on the final database,
-       because the registers came in about 40 ps earlier once routed and
-       the taps, over 120 to 200 um of macro-stage wire, about 20 ps.
+       running-average banks led their registers by 23.0 to 32.6 ps at FF
+       on run 011's final database, and ``u_coef_mem_1`` by 38.0 ps. The
+       branch builder read each group as it built it, and the later taps
+       on the same stage slowed the earlier ones by 20 to 37 ps. The north
+       east stage drove seven taps, up to 105 um away and at up to 134 ps
+       of clock slew at FF.
      - medium
-     - None yet. Every macro path keeps positive slack (least hold 11.6 ps
-       at FF on ``u_average_mem_2``), so the hold margin that the lead was
-       to give is carried by hold buffers instead. A macro stage with a
-       repeater, or an ECO step that removes a stage buffer when a lead is
-       short, is the next step.
-     - ``doc/macro_clocks.rst``, run 011
+     - The macro stages hang on a mid-height stage of their own, the
+       macros more than 40 um east of the trunk line get a stage beside
+       them, every tap is built before any group's buffers are chosen, and
+       the ECO's clock step removes the buffers after a short macro's tap.
+       Every macro path keeps positive slack meanwhile (least hold 11.6 ps
+       at FF in run 011).
+     - run 013 at global route (17 of 19 in the window, against 10 of 19),
+       ``doc/macro_clocks.rst`` on the next ``make signoff``
      - open

@@ -678,3 +678,23 @@ of their own, taken two levels above the leaves, with one strong buffer for
 each macro group, sized for 60 ps of clock slew at the typical corner. Hold
 buffers must stay under 10% of the standard-cell area, and SLVT cells under
 28% of the cells.
+
+The macro branch starts at mid-height on a stage of its own beside the
+trunk's, so that its long wires load no register branch. That stage drives
+the macro stages. In each half one stage west and one east of the trunk line
+serve the capture buffers, the FFT banks and the sequence spectrum, and one
+beside the running-average banks serves the macros more than 40 um east of
+the trunk line (the running-average banks and the east column). Each macro
+group has a tap buffer beside its pins, fed from the nearest macro stage on
+its side, and none, one or two buffers after the tap, whichever brings the
+group closest to 50 ps ahead of its registers at FF on the tree-stage
+estimate. Every tap is placed before any group's buffers are chosen, since
+each tap loads its macro stage and slows the taps already on it.
+
+The ECO's clock step reads each lead again on the routed parasitics. A macro
+that leads by more than 55 ps as read there gets a stage in front of its
+pins, up to three. One that leads by less than 38 ps loses the buffers after
+its tap, one at a time, as long as the predicted lead stays under 55 ps.
+Where no buffer can go, its branch buffers are swapped to SLVT.
+The thresholds sit inside the window because that session reads the lead 2 to
+5 ps short of the final table.

@@ -229,14 +229,37 @@ set middle_net [add_stage clk_core_trunk_middle $trunk_x $middle_y $root_net]
 set half_nets [list [add_stage clk_core_trunk_south $trunk_x [expr {$middle_y - $half_offset}] $middle_net] \
   [add_stage clk_core_trunk_north $trunk_x [expr {$middle_y + $half_offset}] $middle_net]]
 
-# Two stages beside each half's stage, one for the macros west of the trunk line and one for those east
-# of it, feed only the macro branches built after the tree, so that their long wires to the macro
-# columns load neither the trunk nor a branch point.
+# The macro stages hang on a mid-height stage of their own beside the trunk's, so that their long
+# wires to the macro columns load neither the trunk nor a branch point. Two stages beside each half's
+# stage feed the macro branches built after the tree, one for the macros west of the trunk line and one
+# for those east of it.
+set macro_middle_net [add_stage clk_core_trunk_middle_macro [expr {$trunk_x - 1.0}] $middle_y $root_net]
 foreach half {south north} sign {-1 1} {
   foreach side {west east} offset {-1.0 1.0} {
     add_stage clk_core_trunk_${half}_macro_$side [expr {$trunk_x + $offset}] \
-      [expr {$middle_y + $sign * $half_offset - 1.0}] $middle_net
+      [expr {$middle_y + $sign * $half_offset - 1.0}] $macro_middle_net
   }
+}
+
+# Macros whose clock pins lie more than 40 um east of the trunk line (the running-average banks and the
+# east column) get a stage of their own in each half, beside the westmost of their pins. Hung on the
+# east stages with the FFT banks, their taps sat 100 um and more away and saw up to 134 ps of clock slew
+# at FF on run 011's route, and the banks' lead fell 12 to 21 ps short of the window.
+set far_reach 40.0
+set far_pins [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name
+  set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$x > $trunk_x + $far_reach} {
+    dict lappend far_pins [expr {$y < $middle_y ? "south" : "north"}] [list $x $y]
+  }
+}
+dict for {half pins} $far_pins {
+  set x [expr {[tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 0}]] - 4.0}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+  add_stage clk_core_trunk_${half}_macro_far $x $y $macro_middle_net
 }
 
 set tree_nets {}

@@ -234,6 +234,9 @@ proc eco_clock::moved_worst {macros leads lead} {
 # This session reads the lead short of scripts/macro_table.tcl on the final database: in run 009 by 2.1
 # to 4.8 ps on 17 of the 19 macros (u_fft_bank_a_2 by 7.1 ps), so three macros that read 53.1 to 59.8 ps
 # here led by 60.2 to 62.6 ps there. The step therefore acts below 38 ps and above 55 ps as read here.
+# SLVT gained only about 2 ps a buffer on run 011's route, and a macro clocked straight from its tap
+# has no buffer in RVT or LVT left to swap, so u_coef_mem_1 stayed at 36.0 ps there. A short macro
+# behind stages after its tap therefore first loses them (see remove_stage).
 proc eco_clock::macro_leads {} {
   variable lead_low
   variable lead_high
@@ -276,7 +279,19 @@ proc eco_clock::macro_leads {} {
       set lead [macro_lead $name $clock_pins $neighbours]
       set action "$stages stages"
     }
-    if {$lead < $lead_low} {
+    set removed {}
+    while {$lead < $lead_low} {
+      set step [remove_stage $name $clock_pins $lead]
+      if {$step eq ""} {
+        break
+      }
+      lassign $step lead stage_action
+      lappend removed $stage_action
+    }
+    if {[llength $removed] > 0} {
+      set action "[join $removed {, }], lead predicted"
+    }
+    if {$lead < $lead_low && [llength $removed] == 0} {
       set leads [dict create]
       dict for {other data} $macros {
         dict set leads $other [macro_lead $other {*}$data]
@@ -324,6 +339,65 @@ proc eco_clock::macro_leads {} {
     }
     puts [format "eco clock: macro %s leads %.1f ps at FF, %.1f ps before, %s" $name $lead $before $action]
   }
+}
+
+# A macro that leads by too little, clocked through stages after its tap, loses the stage nearest the
+# tap, and then the next while the lead stays short. The stage's loads move onto its input net and the
+# stage goes. That net keeps the parasitics of its routed part only, so the new lead is predicted, not
+# read: the stage's delay comes off, less 5 ps for the driver above, which now takes the heavier load
+# (on run 011's route a tap took 20 to 23 ps at FF driving its macro directly, and 17 ps driving a
+# buffer). Returns the predicted lead and the action, or nothing where no stage may go.
+proc eco_clock::remove_stage {name clock_pins lead} {
+  variable lead_high
+  set block [ord::get_db_block]
+  set stages {}
+  set net [sta::sta_to_db_net [get_nets -of_objects [lindex $clock_pins 0]]]
+  while {1} {
+    set driver [driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^macro_clock_(buffer|driver)_} [$inst getName]]} {
+      break
+    }
+    set stages [linsert $stages 0 $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+  if {[llength $stages] == 0} {
+    return ""
+  }
+
+  # only a stage that clocks this macro alone
+  set stage [lindex $stages 0]
+  set output [[$stage findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $name && [$iterm getInst] ni $stages} {
+      return ""
+    }
+  }
+  set stage_delay [expr {[get_property [get_pins [$stage getName]/Y] arrival_min_rise] -
+    [get_property [get_pins [$stage getName]/A] arrival_min_rise]}]
+  set predicted [expr {$lead + ($stage_delay - 5.0) * (1.0 + 1.05 / 0.95) / 2.0}]
+  if {$predicted > $lead_high} {
+    return ""
+  }
+
+  set input [[$stage findITerm A] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  set stage_name [$stage getName]
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+  return [list $predicted "$stage_name removed ([format %.1f $stage_delay] ps)"]
 }
 
 proc eco_clock::run {} {

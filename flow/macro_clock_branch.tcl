@@ -31,35 +31,6 @@ proc early_arrival {pin} {
   return $arrival
 }
 
-# ungated tree of each clock: the nets from the port through buffers and inverters, up to the gates and flops
-proc ungated_tree {port_name} {
-  set nets {}
-  set queue [list [[[ord::get_db_block] findBTerm $port_name] getNet]]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-proc net_driver_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  return ""
-}
-
 # The group's pins on the tap itself (no stage), or on the branch buffer, whose input is on the tap
 # directly (one stage) or through a small driver (two stages)
 proc connect_branch {buffer branch pins tap stages index x y} {
@@ -127,18 +98,17 @@ dict for {key pins} $edges {
   lappend groups [list $net_name $group]
 }
 
-# The wire from the tap to the branch buffer adds about 0.4 ps a micron at FF, read on the trial trees
-# of the trunk (a tap 50 um farther away gave 20 ps less lead).
-set wire_delay 0.4
 set master [[ord::get_db] findMaster $branch_cell]
 set ::macro_branch_delay [dict create 0 2.0 1 12.0 2 22.0]
-set trees [dict create]
+
+# First pass: the neighbouring registers, the target arrival and the tap buffer of every group. All
+# taps go in before any group's stages are chosen, because each tap loads its trunk stage and slows
+# the taps already there: built one group at a time, run 011's running-average banks lost 20 to 37 ps
+# of the lead that their own step had read.
+set built {}
 set index 0
 foreach entry $groups {
   lassign $entry root group
-  if {![dict exists $trees $root]} {
-    dict set trees $root [ungated_tree $root]
-  }
 
   # buffer in the pin channel, beside the middle of the group
   set ys [lmap pin $group {lindex $pin 0}]
@@ -171,21 +141,27 @@ foreach entry $groups {
   if {[dict size $neighbours] == 0} {
     utl::error FLW 971 "No neighbouring registers found for [join $macros {, }]."
   }
-  set target [expr {[mean [lmap pin [dict values $neighbours] {early_arrival $pin}]] - $lead_target}]
+  set neighbour_pins [dict values $neighbours]
+  set target [expr {[mean [lmap pin $neighbour_pins {early_arrival $pin}]] - $lead_target}]
 
-  # Each group gets a tap buffer of its own beside its pins, fed from the macro stage of the trunk for
-  # its half and its side of the trunk line. Taps on tree nets or at the branch points, far from the
-  # east macros, gave leads from 2 to 92 ps in the trial trees of the trunk.
+  # Each group's tap buffer sits beside its pins and is fed from the nearest macro stage of the trunk
+  # on its side: the far stage of its half where that lies west of the group, else the stage beside
+  # the trunk line. Taps on tree nets or at the branch points gave leads from 2 to 92 ps in the trial
+  # trees of the trunk.
   set nearest ""
   foreach name {clk_core_trunk_north_macro_west clk_core_trunk_north_macro_east
-      clk_core_trunk_south_macro_west clk_core_trunk_south_macro_east} {
+      clk_core_trunk_north_macro_far clk_core_trunk_south_macro_west clk_core_trunk_south_macro_east
+      clk_core_trunk_south_macro_far} {
     set stage [$block findInst $name]
     if {$stage eq "NULL"} {
+      if {[string match *_far $name]} {
+        continue
+      }
       utl::error FLW 973 "Macro stage $name of the clock trunk not found."
     }
     lassign [iterm_center [$stage findITerm Y]] stage_x stage_y
-    set side [expr {[string match *_east $name] ? 1 : -1}]
-    set distance [expr {abs($stage_y - $y) + ($side * ($x - $stage_x) < 0 ? 1e6 : 0)}]
+    set side [expr {[string match *_west $name] ? -1 : 1}]
+    set distance [expr {abs($stage_x - $x) + abs($stage_y - $y) + ($side * ($x - $stage_x) < 0 ? 1e6 : 0)}]
     if {$nearest eq "" || $distance < [lindex $nearest 1]} {
       set nearest [list $stage $distance]
     }
@@ -197,9 +173,17 @@ foreach entry $groups {
   set tap_net [odb::dbNet_create $block macro_clock_tap_${index}_net]
   $tap_net setSigType CLOCK
   [$tap_buffer findITerm Y] connect $tap_net
-  estimate_parasitics -placement
-  set candidates [list [list $tap_net [early_arrival [get_pins macro_clock_tap_$index/Y]] 0.0]]
+  lappend built [list $index $group $macros $neighbour_pins $target $x $y $tap_net]
+  incr index
+}
+estimate_parasitics -placement
 
+# Second pass: the stages after each tap whose delay meets the target, which are the tap buffer alone,
+# the strong buffer beside the macros, or that behind a small one. Each branch delay is measured on the
+# chosen tap and the choice made again with it until it settles. A group's choice loads only its own
+# tap, so the groups don't move each other.
+foreach entry $built {
+  lassign $entry index group macros neighbour_pins target x y tap_net
   set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
   set branch [odb::dbNet_create $block macro_clock_$index]
   $branch setSigType CLOCK
@@ -211,52 +195,55 @@ foreach entry $groups {
   }
   set clock_pins [lmap pin $group {get_pins [[[lindex $pin 2] getInst] getName]/[[[lindex $pin 2] getMTerm] getName]}]
   set pin_iterms [lmap pin $group {lindex $pin 2}]
+  set tap_arrival [early_arrival [get_pins macro_clock_tap_$index/Y]]
 
-  # The stages whose delay after the tap meets the target: the tap buffer alone, the strong buffer
-  # beside the macros, or that behind a small one. Each branch delay is measured on the chosen tap and the
-  # choice made again with it until it settles.
-  set tap ""
-  set stages 0
+  set stages ""
   set settled ""
   for {set round 0} {$round < 4} {incr round} {
     set best ""
-    foreach candidate $candidates {
-      lassign $candidate net arrival distance
-      foreach count {0 1 2} {
-        set error [expr {abs($arrival + [dict get $::macro_branch_delay $count] + $wire_delay * $distance - $target)}]
-        if {$best eq "" || $error < [lindex $best 1]} {
-          set best [list $net $error $arrival $count $distance]
-        }
+    foreach count {0 1 2} {
+      set error [expr {abs($tap_arrival + [dict get $::macro_branch_delay $count] - $target)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $count $error]
       }
     }
-    if {[lindex $best 0] eq $tap && [lindex $best 3] == $stages} {
+    if {[lindex $best 0] eq $stages} {
       break
     }
-    lassign $best tap error tap_arrival stages tap_distance
-    connect_branch $buffer $branch $pin_iterms $tap $stages $index $x $y
+    set stages [lindex $best 0]
+    connect_branch $buffer $branch $pin_iterms $tap_net $stages $index $x $y
     estimate_parasitics -placement
     set macro_arrival [mean [lmap pin $clock_pins {early_arrival $pin}]]
-    dict set ::macro_branch_delay $stages [expr {$macro_arrival - $tap_arrival - $wire_delay * $tap_distance}]
+    dict set ::macro_branch_delay $stages [expr {$macro_arrival - $tap_arrival}]
     set miss [expr {abs($macro_arrival - $target)}]
-    if {$settled eq "" || $miss < [lindex $settled 2]} {
-      set settled [list $tap $stages $miss $macro_arrival]
+    if {$settled eq "" || $miss < [lindex $settled 1]} {
+      set settled [list $stages $miss]
     }
   }
 
   # Where the choice did not settle, the nearest of the measured ones stays.
-  if {[lindex $settled 0] ne $tap || [lindex $settled 1] != $stages} {
-    lassign $settled tap stages miss macro_arrival
-    connect_branch $buffer $branch $pin_iterms $tap $stages $index $x $y
+  if {[lindex $settled 0] != $stages} {
+    set stages [lindex $settled 0]
+    connect_branch $buffer $branch $pin_iterms $tap_net $stages $index $x $y
     estimate_parasitics -placement
   }
   if {$stages == 0} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $branch
   }
-  utl::report [format "Macro clock branch %d: %s in %d stages from %s, lead %.1f ps at FF over %d registers, %s" \
-    $index $branch_cell $stages [$tap getName] [expr {$target + $lead_target - $macro_arrival}] \
-    [dict size $neighbours] [join $macros {, }]]
-  incr index
+}
+
+# Every lead read again on the finished branch
+foreach entry $built {
+  lassign $entry index group macros neighbour_pins target x y tap_net
+  set clock_pins [lmap pin $group {get_pins [[[lindex $pin 2] getInst] getName]/[[[lindex $pin 2] getMTerm] getName]}]
+  set macro_arrival [mean [lmap pin $clock_pins {early_arrival $pin}]]
+  set stages [expr {[$block findInst macro_clock_buffer_$index] eq "NULL" ? 0 :
+    [$block findInst macro_clock_driver_$index] eq "NULL" ? 1 : 2}]
+  set stage [[[$block findInst macro_clock_tap_$index] findITerm A] getNet]
+  utl::report [format "Macro clock branch %d: %d stages after the tap on %s, lead %.1f ps at FF over %d registers, %s" \
+    $index $stages [$stage getName] [expr {$target + $lead_target - $macro_arrival}] \
+    [llength $neighbour_pins] [join $macros {, }]]
 }
 
 global_connect

@@ -80,6 +80,12 @@ are 154.0 ps of setup at SS (``u_average_mem_0``) and 11.6 ps of hold at FF
 (``u_average_mem_2``), where the hold buffers of the ECO, not the lead,
 give the margin. The lead miss stays in ``signoff/pending``.
 
+Run 013 later read run 011's databases again and found the cause to be
+otherwise. The tree-stage database itself put the banks at 5.8 to 21.9 ps,
+because the builder's figures above were read before the later taps loaded
+the same macro stage. ``u_coef_mem_1`` was left alone because it hung on its
+tap directly and the tap was SLVT already, so the step had nothing to swap.
+
 Sign-off
 --------
 

@@ -32,6 +32,10 @@ bbedfc8 with the locked limits beside it (`runs/011_release.rst`,
   ps. Every macro path meets setup and hold. The miss stands in
   `signoff/pending`.
 
+The macro clock branch has changed since run 011 (`runs/013_macro_lead.rst`,
+judged at global route on run 011's placement), so the record and the macro
+table stand in `signoff/pending` again until its first full run.
+
 The own checks passed except the comparison of the macro table with
 `doc/macro_clocks.rst`, which held run 009's table; the table is now run
 011's, and a second comparison on the same database passed. Clock
