@@ -101,8 +101,8 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - high
      - Both trees are built to one insertion target and balanced together.
      - ``scripts/check_clocks.tcl`` on the routed database, runs 005, 007,
-       008, 009 and 011
-     - passes in run 011: 320.0 ps at SS and 233.0 ps at FF, skew 55.4 ps
+       008, 009, 011 and 012
+     - passes in runs 011 and 012: 320.0 ps at SS and 233.0 ps at FF, skew 55.4 ps
        at SS and 43.9 ps at FF, clk_half to clk_core hold +18.8 ps at FF.
        Run 009 had failed on insertion (359.3 ps), see D5
    * - R11
@@ -112,9 +112,9 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - high
      - A macro branch two levels above the leaves, one strong buffer for each
        macro group, leading by 40 to 60 ps.
-     - ``doc/macro_clocks.rst`` and the clock check, runs 007, 008, 009 and
-       011
-     - run 011 failed: 13 of 19 macros in the lead window at FF (the five
+     - ``doc/macro_clocks.rst`` and the clock check, runs 007, 008, 009,
+       011 and 012
+     - runs 011 and 012 failed: 13 of 19 macros in the lead window at FF (the five
        running-average banks at 23.0 to 32.6 ps, ``u_coef_mem_1`` at 38.0
        ps), macro clock slew 33.2 ps at TT, every macro path meets setup
        and hold at SS and FF (see D10)
@@ -124,8 +124,8 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
      - medium
      - Only the trunk and branch points are placed by script.
      - ``scripts/check_clocks.tcl`` and ``signoff run``, runs 005, 007, 008,
-       009 and 011
-     - passes in run 011 (55.4 ps at SS, 43.9 ps at FF). With the trunk the
+       009, 011 and 012
+     - passes in runs 011 and 012 (55.4 ps at SS, 43.9 ps at FF). With the trunk the
        builder works below the branch points only and no longer balances
        gated nets against each other, so ``flow/clock_balance.tcl`` puts
        delay cells at the roots of early groups (10 in run 011)
@@ -181,8 +181,8 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
        each serves one region, groups over 300 flops halved, the tree built
        below the branch points, and insertion budgeted by segment (120, 40
        and 170 ps, 330 ps aimed at).
-     - ``scripts/check_clocks.tcl`` by segment, runs 009, 010 and 011
-     - passes in run 011: 320.0 ps at SS on the final database. The trunk
+     - ``scripts/check_clocks.tcl`` by segment, runs 009 to 012
+     - passes in runs 011 and 012: 320.0 ps at SS on the final database. The trunk
        (148.4 ps) and branch (76.7 ps) segments stay over their shares and
        the gate segment (125.7 ps) under it
    * - D6

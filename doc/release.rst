@@ -3,18 +3,24 @@ Minyar-CE release 1.0
 
 Release 1.0 of the ``minyar_ce`` block is the result of run 011, one
 ``make signoff NUM_CORES=8`` from a clean checkout of commit bbedfc8 with the
-locked limits beside it. The record of that run is ``runs/011_release.rst``.
-The block is not signed off: the sign-off command's record check was open
-until its figures were renewed from the same database, and the macro clock
-lead of the Minyar-CE specification (section Clock distribution) is missed
-on six macros. Every other target is met.
+locked limits beside it (``runs/011_release.rst``). Its sign-off was open
+only on the record check, whose reference figures were older than the
+design, and the comparison of the macro table failed for the same reason.
+Run 012 rebuilt the block from a clean checkout of commit f7fe301, which
+has the same RTL, constraints and flow with the record and the macro table
+renewed from run 011's database. It gave the same databases and views,
+SIGNOFF PASS, and a pass from every own check (``runs/012_make_signoff.rst``),
+so release 1.0 is signed off. The macro clock lead of the Minyar-CE
+specification (section Clock distribution) is missed on six macros. Every
+other target is met.
 
 Views
 -----
 
 ``make views`` writes the views from the final database into
 ``build/flow/handoff``, and ``make handoff-check`` loads them into a test
-top. Both run within ``make signoff``. In run 011 every check below passed.
+top. Both run within ``make signoff``. In runs 011 and 012 every check below
+passed, with the same figures.
 
 =============================  ======================================================
 View                           Check in run 011

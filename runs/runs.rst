@@ -22,6 +22,7 @@ Run  What                                                   Stage       WNS (ps)
 010  T13 detailed route, stopped, wide trunk nets           route       --        --        --         --        27   --
 011  make signoff, scripted trunk, at global route          global rt.  -35.2     -285.7    +18.9      0         --   --
 011  release 1.0, SIGNOFF OPEN (record), insertion 320 ps   final       +11.9     0         +9.7       0         0    13,749 um2
+012  make signoff of f7fe301, SIGNOFF PASS, as run 011      final       +11.9     0         +9.7       0         0    13,749 um2
 013  macro branch T1, far stages on the trunk, 377.9 ps     global rt.  --        --        --         0         --   --
 013  macro branch T2, own macro stage, 17 of 19 leads       global rt.  -35.2     -251.1    +19.0      0         --   --
 ===  =====================================================  ==========  ========  ========  =========  ========  ===  ====================

@@ -11,37 +11,31 @@ hooks.
 
 ![Routed Minyar-CE, 179 x 233 um core](doc/images/routed.png)
 
-The picture is the final database of run 011 (commit bbedfc8), drawn from
-its DEF (cells and fill in green, macros in cyan). Samples enter on the west edge and
+The picture is the final database of run 012 (commit f7fe301), the same as
+run 011's, drawn from its DEF (cells and fill in green, macros in cyan). Samples enter on the west edge and
 coefficients leave on the east edge.
 
 ## Status
 
-Release 1.0 is run 011, one `make signoff` from a clean checkout of commit
-bbedfc8 with the locked limits beside it (`runs/011_release.rst`,
-`doc/release.rst`). The design is **not signed off**, for two reasons:
+The block is **signed off** at commit f7fe301: run 012, one `make signoff`
+from a clean checkout of that commit with the locked limits beside it, gave
+**SIGNOFF PASS** (29 checks, setup +11.9 ps at SS, hold +9.7 ps at FF)
+and every own check passed (`runs/012_make_signoff.rst`). It rebuilt the
+same databases and views as run 011, release 1.0 (`runs/011_release.rst`,
+`doc/release.rst`), whose sign-off was open only on its old record and
+macro table. Clock insertion is 320.0 ps at SS against the specification's
+350 ps.
 
-- `signoff run` gave **SIGNOFF OPEN**: 28 checks passed (setup +11.9 ps at
-  SS, hold +9.7 ps at FF), and the record check was open because
-  `runs/signoff.csv` held run 009's figures, which the new clock tree and
-  one more exception in shift mode moved. `signoff run --record` on the same
-  database renewed the file and gave SIGNOFF PASS (28 checks, the record written
-  and not compared), but that is not one `make signoff`.
-- Six macros miss the plan's clock lead of 40 to 60 ps at FF: the five
-  running-average banks lead by 23.0 to 32.6 ps and `u_coef_mem_1` by 38.0
-  ps. Every macro path meets setup and hold. The miss stands in
-  `signoff/pending`.
+One target of the plan's own is missed and stands in `signoff/pending`:
+six macros lead their registers by less than the plan's 40 to 60 ps at FF
+(the five running-average banks by 23.0 to 32.6 ps, `u_coef_mem_1` by 38.0
+ps). Every macro path meets setup and hold.
 
-The macro clock branch has changed since run 011 (`runs/013_macro_lead.rst`,
-judged at global route on run 011's placement), so the record and the macro
-table stand in `signoff/pending` again until its first full run.
-
-The own checks passed except the comparison of the macro table with
-`doc/macro_clocks.rst`, which held run 009's table; the table is now run
-011's, and a second comparison on the same database passed. Clock
-insertion meets the specification's cap: 320.0 ps at SS on the final
-database against 350 ps (359.3 ps in run 009), with the scripted trunk
-and clock gates that serve one region each.
+The macro clock branch has changed since f7fe301 (`runs/013_macro_lead.rst`,
+judged at global route on run 011's placement: 17 of 19 macros in the
+window). It has not yet been through a full `make signoff`, so HEAD is not
+signed off, and the record and the macro table stand in `signoff/pending`
+until that run renews them.
 
 `NUM_CMUL` is 2: the reason is in `runs/001_sizing.rst`. **RTL freeze** is
 declared at commit d0a0316 (the RTL of run 005). Later changes to `rtl/`
@@ -50,25 +44,25 @@ synchronizer of commit 7b931e3.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Pair period, sustained workload (`bench_pair_cycles`) | 2,400 cycles | 2,046 | sign-off bench, run 011 (bbedfc8) |
-| Latency, final repeat to last coefficient and fit (`bench_max_latency_cycles`) | 6,500 cycles | 6,172 | sign-off bench, run 011 (bbedfc8) |
-| RTL coverage, lines and branches | 90% | 99.7%, 98.7% | sign-off coverage, run 011 (bbedfc8) |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (survivors in `tb/README.rst`) | sign-off mutants, run 011 (bbedfc8) |
-| Synthesized cells (`NUM_CMUL` = 2) | 100,000 | 87,745 | `make synth`, run 011 (bbedfc8) |
-| Starting utilization, die area | 52%, 43,100 um2 | 52.01% (core 178.3 x 231.7 um), 43,083.8 um2 | floorplan check, run 011 (bbedfc8) |
-| Outline aspect, north-south over east-west | 1.3 | 1.300 | floorplan check, run 011 (bbedfc8) |
-| Setup at SS / hold at FF, routed, sign-off | 0 | +11.9 ps / +9.7 ps | `signoff run`, run 011 (bbedfc8) |
-| Data pins over the slew limit | 0 | 0 | `signoff run`, run 011 (bbedfc8) |
-| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 53.8 ps, 27.4 ps | `signoff run`, run 011 (bbedfc8) |
-| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 011 (bbedfc8) |
-| Static IR drop at SS, workload power | 3% | 1.54% at 146.4 mW | `signoff run`, run 011 (bbedfc8) |
-| Clock insertion at SS / FF, skew across both clocks | 350 ps, 80 ps | 320.0 / 233.0 ps, 55.4 ps | `scripts/check_clocks.tcl`, run 011 (bbedfc8) |
-| clk_half to clk_core hold at FF | 0 | +18.8 ps | `scripts/check_clocks.tcl`, run 011 (bbedfc8) |
-| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 13 of 19 in the window (missed; five running-average banks 23.0 to 32.6 ps, `u_coef_mem_1` 38.0 ps), 33.2 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 011 (bbedfc8) |
-| Hold buffers, share of cell area | 10% | 2.48% | `scripts/check_cells.tcl`, run 011 (bbedfc8) |
-| SLVT share of cells | 28% | 9.02% | `scripts/check_cells.tcl`, run 011 (bbedfc8) |
-| Scan chains | 16, one domain each | 16 of 16 shifted (11,856 flops) | `scripts/scan_shift_sim.tcl`, run 011 (bbedfc8) |
-| Hand-off views loaded by a test top | pass | pass (541 port bits, 0 route violations, Liberty within 5.3 ps of flat) | `make handoff-check`, run 011 (bbedfc8) |
+| Pair period, sustained workload (`bench_pair_cycles`) | 2,400 cycles | 2,046 | sign-off bench, run 012 (f7fe301) |
+| Latency, final repeat to last coefficient and fit (`bench_max_latency_cycles`) | 6,500 cycles | 6,172 | sign-off bench, run 012 (f7fe301) |
+| RTL coverage, lines and branches | 90% | 99.7%, 98.7% | sign-off coverage, run 012 (f7fe301) |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (survivors in `tb/README.rst`) | sign-off mutants, run 012 (f7fe301) |
+| Synthesized cells (`NUM_CMUL` = 2) | 100,000 | 87,745 | `make synth`, run 012 (f7fe301) |
+| Starting utilization, die area | 52%, 43,100 um2 | 52.01% (core 178.3 x 231.7 um), 43,083.8 um2 | floorplan check, run 012 (f7fe301) |
+| Outline aspect, north-south over east-west | 1.3 | 1.300 | floorplan check, run 012 (f7fe301) |
+| Setup at SS / hold at FF, routed, sign-off | 0 | +11.9 ps / +9.7 ps | `signoff run`, run 012 (f7fe301) |
+| Data pins over the slew limit | 0 | 0 | `signoff run`, run 012 (f7fe301) |
+| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 53.8 ps, 27.4 ps | `signoff run`, run 012 (f7fe301) |
+| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 012 (f7fe301) |
+| Static IR drop at SS, workload power | 3% | 1.54% at 146.4 mW | `signoff run`, run 012 (f7fe301) |
+| Clock insertion at SS / FF, skew across both clocks | 350 ps, 80 ps | 320.0 / 233.0 ps, 55.4 ps | `scripts/check_clocks.tcl`, run 012 (f7fe301) |
+| clk_half to clk_core hold at FF | 0 | +18.8 ps | `scripts/check_clocks.tcl`, run 012 (f7fe301) |
+| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 13 of 19 in the window (missed; five running-average banks 23.0 to 32.6 ps, `u_coef_mem_1` 38.0 ps), 33.2 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 012 (f7fe301) |
+| Hold buffers, share of cell area | 10% | 2.48% | `scripts/check_cells.tcl`, run 012 (f7fe301) |
+| SLVT share of cells | 28% | 9.02% | `scripts/check_cells.tcl`, run 012 (f7fe301) |
+| Scan chains | 16, one domain each | 16 of 16 shifted (11,856 flops) | `scripts/scan_shift_sim.tcl`, run 012 (f7fe301) |
+| Hand-off views loaded by a test top | pass | pass (541 port bits, 0 route violations, Liberty within 5.3 ps of flat) | `make handoff-check`, run 012 (f7fe301) |
 
 ## Building
 
@@ -81,7 +75,7 @@ GDS checks of the hand-off) and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of continuous integration: model checks, `signoff run signoff/minyar_ce.toml --only lock,design,bench,coverage,mutants`, the reset tests from random register values, the flow through global placement with its rules and the floorplan check, and `signoff run --early` on the placed database |
-| `make signoff` | The design rebuilt to GDS and views, `signoff run signoff/minyar_ce.toml`, and the project's own checks on the final database (clocks, cells, floorplan, scan shift, four-state reset simulation, macro clock table against `doc/macro_clocks.rst`); fails when any of them fails. From a clean checkout it took 5 h 34 min at 8 threads and up to 38.1 GB in run 011 |
+| `make signoff` | The design rebuilt to GDS and views, `signoff run signoff/minyar_ce.toml`, and the project's own checks on the final database (clocks, cells, floorplan, scan shift, four-state reset simulation, macro clock table against `doc/macro_clocks.rst`); fails when any of them fails. From a clean checkout it took 6 h 58 min at 8 threads and up to 37.0 GiB in run 012, with other work on the machine (5 h 34 min in run 011) |
 | `make synth`, `make floorplan`, `make place` | The flow through detailed placement, each stage from the saved database of the one before |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views` | Clock trees, global and detailed routing, the ECO on the routed database, the final database and GDS, and the hand-off views |
 | `make reset-random` | The reset tests of the bench from random register values on ten Verilator seeds (`scripts/reset_random.tcl`), in CI too |
