@@ -12,9 +12,11 @@ commit passes everything, which run 011 could not do with the old record
 and table.
 
 The run started at 01:49 UTC and took 6 h 58 min at 8 threads, with 37.0
-GiB of resident memory at most. The detailed route and the first ECO round took about
-half as long again as in run 011, because the trials of run 013 and a run
-of the CI script shared the machine for their first hour.
+GiB of resident memory at most, 84 minutes more than run 011. The detailed
+route took 2 h 9 min against 1 h 34 min, while the trials of run 013 and a
+run of the CI script shared the machine, and the two ECO routes 13 and 8
+minutes more with the machine to themselves. The rest of the difference
+was not traced.
 
 Same database
 -------------
