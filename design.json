@@ -27,6 +27,7 @@
   "rtl/fit_solver.sv",
   "rtl/regs.sv",
   "rtl/regs_core.sv",
+  "rtl/reset_sample.sv",
   "rtl/reset_sync.sv",
   "rtl/sram_average.sv",
   "rtl/sram_capture.sv",

@@ -103,8 +103,9 @@ set_output_delay {*}$on_half -min 0 -add_delay $scan_outputs
 set_input_delay {*}$on_core 0 [get_ports rst_core_n]
 set_input_delay {*}$on_half 0 [get_ports rst_half_n]
 
-# rst_core_n is asynchronous at the pin and sets the flops of its two synchronizers (clk_core and
-# clk_half) directly, so only its wires to their set pins are bounded, to one clk_core period.
+# rst_core_n is asynchronous at the pin and sets the two flops of its clk_core synchronizer directly,
+# so its wires to their set pins, and on through the set arc to the samplers behind it, are bounded to
+# one clk_core period.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n]
 # The arrival of rst_core_n has no relation to the clock, so its hold check is cut.
 set_false_path -hold -from [get_ports rst_core_n]

@@ -208,8 +208,9 @@ two release edges come on top of that.
 
 A core reset alone clears the capture unit, the engine, the stream, the
 counters and the fit results, while the register file keeps its values.
-``rst_core_n`` also closes the register port at once through a second
-synchronizer in the ``clk_half`` domain. A register-domain reset alone
+The register domain samples the core reset in two ``clk_half`` flops, so
+the register port closes at the third ``clk_half`` edge after the fall and
+every access taken before is answered. A register-domain reset alone
 returns every register to its reset value and clears ``CTRL.ENABLE``, so
 capture is disarmed, while the engine finishes the pairs already admitted
 and the stream goes on. The memories keep their contents in both cases. What

@@ -116,14 +116,18 @@ Port                               Core reset                                  R
                                    edge after the release edge. A beat taken
                                    at the first edge after the fall is lost
                                    with the rest of its estimate.
-``axil_awready``                   Low as soon as the pin falls, and high      Low as soon as the pin falls, and high
-                                   again right after the second ``clk_half``   again right after the release edge.
-                                   edge after the pin rises, which is never
-                                   before the core's release edge.
+``axil_awready``                   Low from the third ``clk_half`` edge after  Low as soon as the pin falls, and high
+                                   the fall, so an access can still be taken   again right after the release edge.
+                                   at the first two. High again right after
+                                   the third ``clk_half`` edge after the pin
+                                   rises, which is after the core's release
+                                   edge.
 ``axil_wready``, ``axil_arready``  As ``axil_awready``.                        As ``axil_awready``.
-``axil_bvalid``, ``axil_rvalid``   Accesses held in the port are answered. A   Low from the first ``clk_half`` edge after
-                                   sequence access ends with SLVERR and no     the fall. A response that was owed is not
-                                   effect.                                     given.
+``axil_bvalid``, ``axil_rvalid``   Every access taken is answered. A register  Low from the first ``clk_half`` edge after
+                                   access is served. A sequence access ends    the fall. A response that was owed is not
+                                   with OKAY if the core completed it by the   given.
+                                   second ``clk_core`` edge after the fall,
+                                   and otherwise with SLVERR and no effect.
 ``irq``                            Not affected.                               Low from the first ``clk_half`` edge after
                                                                                the fall.
 =================================  ==========================================  ==========================================
@@ -206,9 +210,10 @@ A pair ends while the block is not armed           Dropped and counted.
                                                    the start begins a new pair.
 Gaps in ``sample_valid``                           No effect. Beats are counted only when valid.
 AXI write and read of one address in one cycle     The read returns the value before the write.
-Access during either reset                         Not taken (ready low, see Resets).
+Access during either reset                         Not taken once the ready is low (see Resets).
 Access in the first cycle after a reset ends       Taken normally.
-Sequence access when the core reset arrives        Ends with SLVERR, no effect.
+Sequence access when the core reset arrives        Ends with SLVERR, no effect, unless the core
+                                                   completed it (see Resets).
 ``IRQ_STATUS`` bit set and cleared in one cycle    Stays set.
 Counter increment and clear in one cycle           The counter is 0.
 =================================================  =====================================================

@@ -527,14 +527,18 @@ counters and fit results at the first ``clk_core`` edge after the fall. From
 that edge ``coef_valid`` is low and no sample beat is taken, and a coefficient
 beat that the tap loader takes at that edge is lost with the rest of its
 estimate. ``coef_valid`` can rise again at the first edge after the release
-edge. The register file keeps its values. ``rst_core_n`` also drives a second
-synchronizer in the ``clk_half`` domain, so ``axil_awready``, ``axil_wready``
-and ``axil_arready`` fall as soon as the pin falls and no access is taken from
-then on. They rise right after the second ``clk_half`` edge after the pin
-rises, which never comes before the core's release edge. An access already
-held in the port when the pin falls is still answered: a register access is
-served, and a sequence access ends with SLVERR and no effect. The memories keep
-their contents.
+edge. The register file keeps its values. The register domain samples the
+core reset in two ``clk_half`` flops, so ``axil_awready``, ``axil_wready`` and
+``axil_arready`` are low from the third ``clk_half`` edge after the fall, and
+rise right after the third ``clk_half`` edge after the pin rises, which comes
+after the core's release edge. The readies change only after a ``clk_half``
+edge, so the master and the port always agree on which transfers were taken.
+Every access taken is answered, including one taken at the first or second
+``clk_half`` edge after the fall. A register access is served. A sequence
+access ends with OKAY if the core completed it by the second ``clk_core`` edge
+after the fall, and otherwise with SLVERR and no effect, because the core's
+sequence path also samples the reset in two flops of its own clock and
+answers every access it was given. The memories keep their contents.
 
 A register-domain reset alone lowers ``axil_awready``, ``axil_wready`` and
 ``axil_arready`` as soon as the pin falls, so no access is taken from then
@@ -546,13 +550,14 @@ edge after the fall. ``CTRL.ENABLE`` falls, so the capture unit is disarmed as
 described under Estimates and arming. The engine finishes the pairs already
 admitted and the stream goes on. It never issues a start or a sequence access
 by itself. The readies rise right after the release edge, so an access can be
-taken at the next ``clk_half`` edge.
+taken at the next ``clk_half`` edge. The register-domain reset keeps its
+asynchronous assertion at the port, because the master is reset with it.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_enable`` is 1 and
 both clocks run at 100 MHz. Full scan uses 16 chains, each within one clock
 domain, with the scan flops SDFHx*, which have only a QN output, so the chains
 invert. Clock gates are ICGx* cells behind a wrapper, with ``scan_enable`` on
-their test enable. Both reset pins are held high in ``shift``. The six
+their test enable. Both reset pins are held high in ``shift``. The four
 synchronizer flops have an asynchronous set and no scan twin in the kit, so
 they stay outside the chains.
 

@@ -487,44 +487,53 @@ module bin_control #(
   end
 
   // sequence memory, where pass 1 reads first and a register access takes a free cycle
-  // A register write reports done in the cycle the memory takes it, and the
-  // write enable is cut while the core is in reset, so a core reset either
-  // stops the write or is seen after its done: never a lost done with a
-  // changed word.
+  // A register write is enabled, and reported done, by the one flop seq_write_issue, with no reset
+  // gating in between. A core reset asserts between edges, so any other path could let the macro write
+  // a word whose done report it cuts, or the reverse.
+  logic seq_enable;
   logic seq_write_issue;
+  logic seq_read_done;
 
-  assign seq_we = seq_write_issue & ~reset;
+  assign seq_ce = seq_enable | seq_write_issue;
+  assign seq_we = seq_write_issue;
+  assign seq_access_done = seq_read_done | seq_write_issue;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       access_state <= ACCESS_IDLE;
-      seq_ce <= 1'b0;
+      seq_enable <= 1'b0;
       seq_write_issue <= 1'b0;
-      seq_access_done <= 1'b0;
+      seq_read_done <= 1'b0;
     end else begin
-      seq_ce <= 1'b0;
+      seq_enable <= 1'b0;
       seq_write_issue <= 1'b0;
-      seq_access_done <= 1'b0;
+      seq_read_done <= 1'b0;
       if (advance && pass_seq_read) begin
-        seq_ce <= 1'b1;
-        seq_addr <= spectra_event[7:0];
+        seq_enable <= 1'b1;
       end else if (access_state == ACCESS_IDLE && seq_access) begin
-        seq_ce <= 1'b1;
+        seq_enable <= ~seq_access_write;
         seq_write_issue <= seq_access_write;
-        seq_addr <= seq_access_index;
-        seq_wdata <= seq_access_wdata;
         access_state <= seq_access_write ? ACCESS_DONE : ACCESS_ISSUED;
-        seq_access_done <= seq_access_write;
       end
       case (access_state)
         ACCESS_ISSUED: access_state <= ACCESS_DATA;
         ACCESS_DATA: begin
           access_state <= ACCESS_DONE;
-          seq_access_done <= 1'b1;
+          seq_read_done <= 1'b1;
         end
         ACCESS_DONE: access_state <= ACCESS_IDLE;
         default: ;
       endcase
+    end
+  end
+
+  // The address and data take no reset, so they always move with seq_write_issue
+  always_ff @(posedge clk) begin
+    if (advance && pass_seq_read) begin
+      seq_addr <= spectra_event[7:0];
+    end else if (access_state == ACCESS_IDLE && seq_access) begin
+      seq_addr <= seq_access_index;
+      seq_wdata <= seq_access_wdata;
     end
   end
 

@@ -35,6 +35,9 @@ module coef_stream (
   logic       write_taken;
   logic       fetch;
 
+  // The reset term can cut a write between edges, so the macro and the queue in the bin unit may
+  // disagree about the last word. The same reset empties the ring and the queue, so that word is never
+  // read.
   assign coef_write_ready = ~stored[8] & ~reset;
   assign write_taken = coef_write & coef_write_ready;
 

@@ -49,6 +49,7 @@ module minyar_ce #(
   // resets
   logic reset_core;
   logic reset_core_half;
+  logic reset_sequence;
   logic reset_half;
 
   reset_sync u_core_reset_sync (
@@ -63,12 +64,19 @@ module minyar_ce #(
     .reset   (reset_half)
   );
 
-  // The register port closes as soon as rst_core_n falls, so it takes the core reset through a
-  // synchronizer of its own clock as well.
-  reset_sync u_core_half_reset_sync (
-    .clk     (clk_half),
-    .reset_n (rst_core_n),
-    .reset   (reset_core_half)
+  // The register domain and the sequence access path sample the core reset in flops of their own
+  // clock. Its assertion has no relation to the clocks, so a combinational use would let a port ready
+  // or the sequence macro's write enable change between edges and disagree with flops that sample it.
+  reset_sample u_core_half_reset_sample (
+    .clk      (clk_half),
+    .reset_in (reset_core),
+    .reset    (reset_core_half)
+  );
+
+  reset_sample u_sequence_reset_sample (
+    .clk      (clk_core),
+    .reset_in (reset_core),
+    .reset    (reset_sequence)
   );
 
   // register values and requests
@@ -345,6 +353,7 @@ module minyar_ce #(
     .clk_half         (clk_half),
     .reset_core       (reset_core),
     .reset_core_half  (reset_core_half),
+    .reset_sequence   (reset_sequence),
     .reset_half       (reset_half),
     .axil_awvalid     (axil_awvalid),
     .axil_awready     (axil_awready),

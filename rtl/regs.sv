@@ -10,6 +10,7 @@ module regs #(
   input  logic        clk_half,
   input  logic        reset_core,
   input  logic        reset_core_half,
+  input  logic        reset_sequence,
   input  logic        reset_half,
 
   input  logic        axil_awvalid,
@@ -91,6 +92,7 @@ module regs #(
   logic        frame_clear_toggle;
   logic        seq_request_toggle;
   logic        seq_done_toggle;
+  logic        seq_refused;
   logic [31:0] seq_rdata;
   logic [3:0]  event_ack;
   logic [3:0]  event_held;
@@ -102,6 +104,7 @@ module regs #(
   regs_core u_core (
     .clk                (clk_core),
     .reset              (reset_core),
+    .reset_sequence     (reset_sequence),
     .reset_half         (reset_half),
     .start_toggle       (start_toggle),
     .drop_clear_toggle  (drop_clear_toggle),
@@ -112,6 +115,7 @@ module regs #(
     .seq_access_done    (seq_access_done),
     .seq_access_rdata   (seq_access_rdata),
     .seq_done_toggle    (seq_done_toggle),
+    .seq_refused        (seq_refused),
     .seq_rdata          (seq_rdata),
     .drop_event         (drop_event),
     .frame_event        (frame_event),
@@ -129,8 +133,9 @@ module regs #(
     .est_count          (est_count)
   );
 
-  // Port gating during either reset. The core reset as this domain sees it asserts with the pin and
-  // releases on the second clk_half edge after it, which is never before reset_core releases.
+  // Port gating during either reset. This domain sees the core reset only through reset_core_half, two
+  // clk_half flops behind reset_core, so the readies fall after a clk_half edge and the master counts the
+  // same transfers as the port. The register-domain reset still closes the port at once, as AXI allows.
   logic port_open;
 
   assign port_open = ~reset_half & ~reset_core_half;
@@ -191,7 +196,7 @@ module regs #(
   // sequence arbitration
   // A new access waits until the core has finished any earlier one, which
   // matters only after a register-domain reset dropped an access in flight.
-  assign seq_idle = ~seq_busy & ~seq_access & ~reset_core;
+  assign seq_idle = ~seq_busy & ~seq_access & ~reset_core_half;
   assign issue_read = seq_idle & seq_read_wait & ~(seq_write_wait & write_first);
   assign issue_write = seq_idle & seq_write_wait & ~issue_read;
   assign seq_done = seq_busy & (seq_done_toggle != seq_done_copy);
@@ -221,20 +226,20 @@ module regs #(
       seq_busy <= 1'b1;
       seq_owner_write <= issue_write;
       seq_request_toggle <= ~seq_request_toggle;
-    end else if (seq_busy & (reset_core | seq_done)) begin
+    end else if (seq_done) begin
       seq_busy <= 1'b0;
     end
   end
 
   // write responses
+  // During a core reset an access still held here is refused. One already passed to the core waits for
+  // the core's answer, which says whether the memory took it.
   logic write_finish;
   logic write_error;
   logic seq_write_lost;
 
-  // An access that the core finished in the cycle before its reset arrived
-  // still completes normally: its done toggle is seen with the reset.
-  assign seq_write_lost = reset_core & ~seq_done & (seq_write_wait | (seq_busy & seq_owner_write));
-  assign write_error = seq_write_rejected | seq_write_lost;
+  assign seq_write_lost = reset_core_half & seq_write_wait;
+  assign write_error = seq_write_rejected | seq_write_lost | (seq_done & seq_owner_write & seq_refused);
   assign write_finish = reg_write | write_error | (seq_done & seq_owner_write);
 
   always_ff @(posedge clk_half) begin
@@ -263,10 +268,12 @@ module regs #(
 
   // read responses
   logic        read_finish;
+  logic        read_error;
   logic        seq_read_lost;
   logic [31:0] read_value;
 
-  assign seq_read_lost = reset_core & ~seq_done & (seq_read_wait | (seq_busy & ~seq_owner_write));
+  assign seq_read_lost = reset_core_half & seq_read_wait;
+  assign read_error = seq_read_lost | (seq_done & ~seq_owner_write & seq_refused);
   assign read_finish = reg_read | seq_read_lost | (seq_done & ~seq_owner_write);
 
   always_ff @(posedge clk_half) begin
@@ -281,7 +288,7 @@ module regs #(
       if (read_finish) begin
         ar_held <= 1'b0;
         axil_rvalid <= 1'b1;
-        axil_rresp <= seq_read_lost ? SLVERR : OKAY;
+        axil_rresp <= read_error ? SLVERR : OKAY;
       end else if (axil_rready) begin
         axil_rvalid <= 1'b0;
       end
@@ -290,7 +297,7 @@ module regs #(
 
   always_ff @(posedge clk_half) begin
     if (read_finish) begin
-      if (seq_read_lost) begin
+      if (read_error) begin
         axil_rdata <= '0;
       end else if (reg_read) begin
         axil_rdata <= read_value;

@@ -7,6 +7,7 @@
 module regs_core (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_sequence,
   input  logic        reset_half,
 
   input  logic        start_toggle,
@@ -19,6 +20,7 @@ module regs_core (
   input  logic        seq_access_done,
   input  logic [31:0] seq_access_rdata,
   output logic        seq_done_toggle,
+  output logic        seq_refused,
   output logic [31:0] seq_rdata,
 
   input  logic        drop_event,
@@ -140,32 +142,44 @@ module regs_core (
   end
 
   // sequence access
+  // This path takes the core reset as reset_sequence, two flops behind reset, and answers every request
+  // exactly once: done, or refused when the reset drops it. A write reports done in the cycle that the
+  // memory takes it, so done wins over the reset. The done toggle survives a core reset alone, because
+  // the register domain keeps counting on it.
   logic seq_request_copy;
+  logic seq_request_new;
+  logic seq_finish;
+
+  assign seq_request_new = seq_request_toggle != seq_request_copy;
+  assign seq_finish = seq_access & seq_access_done;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_sequence) begin
       seq_access <= 1'b0;
       seq_request_copy <= seq_request_toggle;
     end else begin
       if (reset_half) begin
         seq_request_copy <= seq_request_toggle;
-      end else if (~seq_access & (seq_request_toggle != seq_request_copy)) begin
+      end else if (~seq_access & seq_request_new) begin
         seq_access <= 1'b1;
         seq_request_copy <= seq_request_toggle;
       end
-      if (seq_access & seq_access_done) begin
+      if (seq_finish) begin
         seq_access <= 1'b0;
       end
     end
   end
 
-  // The done toggle survives a core reset alone, so a write that the memory
-  // took just before the reset still reads as done in the register domain.
   always_ff @(posedge clk) begin
-    if (reset & reset_half) begin
+    if (reset_sequence & reset_half) begin
       seq_done_toggle <= 1'b0;
-    end else if (~reset & seq_access & seq_access_done) begin
+      seq_refused <= 1'b0;
+    end else if (seq_finish) begin
       seq_done_toggle <= ~seq_done_toggle;
+      seq_refused <= 1'b0;
+    end else if (reset_sequence & ~reset_half & (seq_access | seq_request_new)) begin
+      seq_done_toggle <= ~seq_done_toggle;
+      seq_refused <= 1'b1;
     end
   end
 
