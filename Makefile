@@ -344,7 +344,13 @@ bench:
 reset-random:
 	tclsh scripts/reset_random.tcl -work $(CURDIR)/build/reset_random -threads 4
 
+# The register port against core resets that fall around its clk_half edges, seen by a master with
+# port delays, in Icarus at four multipliers
+.PHONY: port-reset
+port-reset:
+	tclsh scripts/port_reset_sim.tcl -work $(CURDIR)/build/port_reset -cmul 4
+
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 
-ci: model-check bench reset-random ci-flow early
+ci: model-check bench reset-random port-reset ci-flow early
