@@ -87,6 +87,32 @@ order above.
 Byte strobes are honoured by the registers. A write to the sequence window
 with a strobe other than 4'b1111 is not performed and gets SLVERR.
 
+A register access is answered at the first ``clk_half`` edge after it is
+taken (for a write, the later of its address and data), also while a
+sequence access waits. A write changes its register at the edge that raises
+``axil_bvalid``, so ``irq`` follows at the next ``clk_half`` edge. A sequence
+access that pass 1 does not hold up is answered at the third ``clk_half``
+edge after it is taken for a write and at the fourth for a read.
+
+The core acts on a register write at the ``clk_core`` edges below, counted
+from the edge B that raises ``axil_bvalid``. A beat is sampled at an edge when
+it is at the pins at that rising edge.
+
+========================================  ===================================================
+Write                                     First beat or count that sees it
+========================================  ===================================================
+``CTRL.ENABLE`` set or cleared            The beat sampled at B.
+``CTRL.START``                            A pair whose first beat is sampled at B + 1. A pair
+                                          whose first beat is sampled at B or earlier is not
+                                          admitted to the estimate it arms.
+``DROP_COUNT`` or ``FRAME_COUNT`` clear   The counter is 0 after edge B + 1. A drop or a
+                                          framing error is counted two edges after the beat
+                                          that decides it is sampled (the last beat of a
+                                          dropped pair, or the start that cuts a pair), so one
+                                          decided at B - 1 or earlier is cleared and one
+                                          decided at B or later is counted after the clear.
+========================================  ===================================================
+
 The readies and responses during a reset are given under Resets. The first
 access after a reset ends is taken normally.
 
@@ -146,8 +172,8 @@ Offset   Name             Type  Function
 0x00C    ``IRQ_STATUS``   W1C   bit 0 ``DONE``, bit 1 ``DROP``, bit 2 ``FRAME``,
                                 bit 3 ``FLAG``
 0x010    ``IRQ_ENABLE``   RW    bits 3:0, one for each ``IRQ_STATUS`` bit
-0x014    ``DROP_COUNT``   RC    bits 15:0, pairs dropped
-0x018    ``FRAME_COUNT``  RC    bits 15:0, framing errors
+0x014    ``DROP_COUNT``   WC    bits 15:0, pairs dropped
+0x018    ``FRAME_COUNT``  WC    bits 15:0, framing errors
 0x01C    ``DET_FLOOR``    RW    bits 23:0, determinant floor of the average matrix
 0x020    ``COEF_SHIFT``   RW    bits 5:0, output scale of the coefficients
 0x024    ``FIT_OFFSET``   RO    fit offset, signed
@@ -164,7 +190,10 @@ Reset values are 0, except ``REPEATS`` (1), ``DET_FLOOR`` (1) and
 ``COEF_SHIFT`` (26). Unused bits read 0. The sequence window is a memory and
 is not reset.
 
-- ``REPEATS``: a write of 0 stores 1, and a write above 16 stores 16.
+- ``REPEATS``: a write that strobes byte 0 stores its strobed word clamped to
+  1 to 16, so 0 stores 1 and any value above 16 stores 16, bits above 4
+  included (0x20 and 0x100 both store 16). A write that does not strobe byte 0
+  changes nothing.
 - ``STATUS.ARMED`` is 1 while the block is collecting the pairs of an
   estimate. ``STATUS.BUSY`` is 1 while a pair is waiting or in the engine, or
   an estimate's coefficients are not all sent. ``STATUS.FIT_VALID`` and
@@ -176,8 +205,9 @@ is not reset.
   cleared in the same cycle stays set.
 - ``irq`` is high while any bit of ``IRQ_STATUS`` and its enable are both 1.
   It follows the registers by one ``clk_half`` cycle.
-- ``DROP_COUNT`` and ``FRAME_COUNT`` stop at 65535. A write of any value
-  clears the counter. A count and a clear in the same cycle leave 0.
+- ``DROP_COUNT`` and ``FRAME_COUNT`` (type WC) stop at 65535. A read does not
+  clear them. A write with at least one strobe bit set clears the counter,
+  whatever its data. A count and a clear in the same cycle leave 0.
 - ``FIT_OFFSET``, ``FIT_SLOPE``, ``FIT_CURVE``, ``FIT_VALID`` and
   ``FLAG_COUNT`` change together when a fit completes.
 - ``SEQUENCE`` reads return the memory word. An access waits while pass 1
@@ -204,10 +234,12 @@ coefficient memories in one cycle                  next free cycle. The inversio
                                                    are still processed.
 ``REPEATS`` or ``CONTINUOUS`` changed              Taken when the next estimate is armed.
 mid-estimate
+``DET_FLOOR`` or ``COEF_SHIFT`` changed            Taken when pass 1 of the estimate's final repeat
+mid-estimate                                       starts.
 A pair ends while an admitted pair waits           Dropped and counted.
 A pair ends while the block is not armed           Dropped and counted.
-``sample_start`` before the 64th beat              Framing error. The partial pair is discarded and
-                                                   the start begins a new pair.
+``sample_start`` on a later beat of a pair, the   Framing error. The partial pair is discarded and
+64th included                                      the start begins a new pair.
 Gaps in ``sample_valid``                           No effect. Beats are counted only when valid.
 AXI write and read of one address in one cycle     The read returns the value before the write.
 Access during either reset                         Not taken once the ready is low (see Resets).

@@ -112,10 +112,11 @@ at most one pair waiting, which bounds the latency. The FFT takes the waiting
 buffer when its banks are free, the buffer is then loading, and it is free
 again once the FFT has read its last row.
 
-A ``sample_start`` before the 64th beat of a pair ends that pair as a framing
-error: its buffer is freed, ``FRAME_COUNT`` is incremented, ``IRQ_STATUS.FRAME``
-is set, and the start begins a new pair. A framing error is not also counted
-as a drop.
+A ``sample_start`` on any beat of a pair after its first, the 64th included,
+ends that pair as a framing error: its buffer is freed, ``FRAME_COUNT`` is
+incremented, ``IRQ_STATUS.FRAME`` is set, and the start begins a new pair,
+which can take the buffer just freed. A framing error is not also counted as
+a drop.
 
 Estimates and arming
 ~~~~~~~~~~~~~~~~~~~~
@@ -128,11 +129,16 @@ estimate.
 - Continuous mode (``CTRL.CONTINUOUS`` = 1): while ``CTRL.ENABLE`` is 1, the
   block is always armed. A new estimate is armed as soon as the previous one
   has admitted its ``R`` pairs.
-- One-shot mode: writing ``CTRL.START`` = 1 arms one estimate. Only pairs whose
-  first beat comes after the start are admitted to it, and no more than
-  ``R`` of them. After the ``R``-th the block is disarmed, and later pairs are
-  dropped and counted. A start while the block is armed is ignored. Pairs
-  dropped by the busy rule do not count towards ``R``.
+- One-shot mode: writing ``CTRL.START`` = 1 arms one estimate, and no more than
+  ``R`` pairs are admitted to it. After the ``R``-th the block is disarmed, and later pairs are
+  dropped and counted. A start while the block is armed is ignored, and so
+  is a start written while ``CTRL.ENABLE`` is 0. One write that sets
+  ``ENABLE`` and ``START`` together arms. Pairs dropped by the busy rule do
+  not count towards ``R``.
+
+In either mode only pairs whose first beat comes after the block is armed are
+admitted, so a pair already running when continuous mode arms is dropped and
+counted.
 
 Clearing ``CTRL.ENABLE`` disarms the block at once. A pair in progress is then
 abandoned without being counted, the estimate being collected is abandoned,
@@ -527,11 +533,14 @@ counters and fit results at the first ``clk_core`` edge after the fall. From
 that edge ``coef_valid`` is low and no sample beat is taken, and a coefficient
 beat that the tap loader takes at that edge is lost with the rest of its
 estimate. ``coef_valid`` can rise again at the first edge after the release
-edge. The register file keeps its values. The register domain samples the
-core reset in two ``clk_half`` flops, so ``axil_awready``, ``axil_wready`` and
-``axil_arready`` are low from the third ``clk_half`` edge after the fall, and
-rise right after the third ``clk_half`` edge after the pin rises, which comes
-after the core's release edge. The readies change only after a ``clk_half``
+edge. The register file keeps its values. The reset disarms the block, so in
+one-shot mode ``START`` must be written again after it, while in continuous
+mode the block is armed again right after the release edge.
+
+The register domain samples the core reset in two ``clk_half`` flops, so
+``axil_awready``, ``axil_wready`` and ``axil_arready`` are low from the third
+``clk_half`` edge after the fall, and rise right after the third ``clk_half``
+edge after the pin rises, which comes after the core's release edge. The readies change only after a ``clk_half``
 edge, so the master and the port always agree on which transfers were taken.
 Every access taken is answered, including one taken at the first or second
 ``clk_half`` edge after the fall. A register access is served. A sequence
