@@ -75,9 +75,9 @@ time. The write address and data may come in either order or together, and
 the response follows once both are taken. Bits 1:0 of an address are
 ignored. A read and a write that are taken in the same cycle are both served,
 the read first, so a read of the address being written returns the old value.
-Otherwise accesses are served in the order they were taken, also when a
-sequence write is still waiting for the memory, so a read taken after a
-write of the same word returns the new word. With one to three multipliers
+Otherwise sequence accesses are served in the order they were taken, also
+when a sequence write is still waiting for the memory, so a read taken after
+a write of the same word returns the new word. With one to three multipliers
 (``NUM_CMUL`` 1 to 3) pass 1 leaves the memory free at least every second
 cycle, so a waiting access is served within five ``clk_core`` cycles and the
 read channel is closed until the response of the access before it is taken. A

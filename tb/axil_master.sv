@@ -42,8 +42,10 @@ module axil_master (
   longint write_response_at = 0;
   longint read_address_taken_at = 0;
   longint read_response_at = 0;
+  realtime write_presented_time = 0;
   realtime write_taken_time = 0;
   realtime write_response_time = 0;
+  realtime read_presented_time = 0;
   realtime read_taken_time = 0;
   realtime read_response_time = 0;
 
@@ -171,6 +173,7 @@ module axil_master (
     ok = 0;
     response = 2'b00;
     drive_point(now);
+    write_presented_time = $realtime;
     awvalid <= 1;
     awaddr <= address;
     wvalid <= 1;
@@ -261,6 +264,7 @@ module axil_master (
     data = '0;
     response = 2'b00;
     drive_point(now);
+    read_presented_time = $realtime;
     arvalid <= 1;
     araddr <= address;
     waited = 0;

@@ -251,12 +251,16 @@ module minyar_ce_tb;
   // after the rise. Edges are counted from the fall (E1, E2, ...) and from the rise (R1, R2, ...).
   int  core_low_edges = 0;
   int  core_high_edges = 0;
-  bit  core_low_half_seen = 0;
+  int  core_fall_half_edges = 0;
   int  core_high_half_edges = 0;
   int  half_low_edges = 0;
   int  half_high_edges = 0;
+  real core_fall_time = 0.0;
   real core_rise_time = 0.0;
   real half_rise_time = 0.0;
+
+  always @(negedge rst_core_n)
+    core_fall_time = $realtime;
 
   // Pins rise at a clk_core falling edge
   task automatic release_core();
@@ -288,8 +292,9 @@ module minyar_ce_tb;
     end
   end
 
-  // Readies low from the fall of either pin up to and including the second clk_half edge after its
-  // rise. Responses and irq low after E1 of rst_half_n up to and including its R3.
+  // Readies low from the fall of rst_half_n up to and including R2 after its rise, and from E3 of
+  // rst_core_n up to and including its R3, in clk_half edges. Responses and irq low after E1 of
+  // rst_half_n up to and including its R3.
   always @(posedge clk_half) begin
     int index;
     bit readies;
@@ -317,20 +322,30 @@ module minyar_ce_tb;
     end
 
     // clk_half edges of a core reset
+    // The register domain samples the core reset in two clk_half flops, so the edge count from the fall
+    // goes on after the rise. Every reset the bench makes is low across at least one clk_half edge.
     if (!rst_core_n) begin
-      if (readies)
-        fail($sformatf("ready high at a clk_half edge of a core reset (awready %b wready %b arready %b)",
-                       axil_awready, axil_wready, axil_arready));
-      core_low_half_seen <= 1;
-      core_high_half_edges <= 0;
-    end else begin
-      index = core_high_half_edges + 1;
-      if (core_low_half_seen && index <= 2 && readies)
-        fail($sformatf("ready high at clk_half edge R%0d after a core reset (awready %b wready %b arready %b)",
+      index = (core_high_half_edges > 0 || core_fall_half_edges == 0) ? 1 : core_fall_half_edges + 1;
+      if (index >= 3 && readies)
+        fail($sformatf("ready high at clk_half edge E%0d of a core reset (awready %b wready %b arready %b)",
                        index, axil_awready, axil_wready, axil_arready));
+      core_fall_half_edges <= index;
+      core_high_half_edges <= 0;
+    end else if (core_fall_half_edges > 0) begin
+      index = core_high_half_edges + 1;
+      if (core_fall_half_edges >= 2 && index <= 3 && readies)
+        fail($sformatf("ready high at clk_half edge R%0d (E%0d) after a core reset (awready %b wready %b arready %b)",
+                       index, core_fall_half_edges + 1, axil_awready, axil_wready, axil_arready));
+      core_fall_half_edges <= core_fall_half_edges + 1;
       core_high_half_edges <= index;
     end
   end
+
+  // Readies change only in the time step of a clk_half edge, unless rst_half_n closes the port
+  always @(axil_awready or axil_wready or axil_arready)
+    if (rst_half_n && $realtime > period_ns && !on_half_edge($realtime))
+      fail($sformatf("ready changed between clk_half edges (awready %b wready %b arready %b)",
+                     axil_awready, axil_wready, axil_arready));
 
   always @(posedge clk_core)
     core_check_active <= rst_core_n && core_high_edges >= 3 && !core_reset_pending;
@@ -345,13 +360,53 @@ module minyar_ce_tb;
     return period_ns / 2.0 + 2.0 * period_ns * real'(index + 1);
   endfunction
 
-  // An access presented now is taken at the third clk_half edge after the later pin rise, or at the next edge
+  function automatic bit on_half_edge(input real moment);
+    real edge_time;
+    edge_time = half_edge_after(moment - period_ns);
+    return edge_time > moment - 0.001 && edge_time < moment + 0.001;
+  endfunction
+
+  // Edge En of the last fall of rst_core_n, in clk_half edges
+  function automatic real core_fall_edge(input int number);
+    real edge_time;
+    edge_time = core_fall_time;
+    repeat (number)
+      edge_time = half_edge_after(edge_time);
+    return edge_time;
+  endfunction
+
+  // An access presented before E3 of a core reset can still be taken, so the first access after one is
+  // presented once E2 has passed.
+  task automatic wait_past_core_edge(input int number);
+    while ($realtime <= core_fall_edge(number))
+      @(negedge clk_core);
+  endtask
+
+  // R4 of the last rise of rst_core_n, the first clk_half edge at which the port takes an access again
+  function automatic real core_open_edge();
+    return half_edge_after(half_edge_after(core_rise_time) + 4.0 * period_ns);
+  endfunction
+
+  // A free channel takes an access presented before E2 of a core reset at the next edge, and one
+  // presented later at R4 at the earliest.
+  function automatic real core_reset_take_time(input real presented);
+    real next_edge;
+    next_edge = half_edge_after(presented);
+    if (next_edge < core_fall_edge(2) + 0.001 || next_edge > core_open_edge())
+      return next_edge;
+    return core_open_edge();
+  endfunction
+
+  // An access presented now is taken at R3 of rst_half_n or R4 of rst_core_n, whichever is later, or at
+  // the next edge
   function automatic real first_take_time();
     real half_open;
     real core_open;
     real presented;
+    if ($realtime <= core_fall_edge(2))
+      fail("bench: first access presented before E2 of a core reset has passed");
     half_open = half_edge_after(half_edge_after(half_rise_time) + 2.0 * period_ns);
-    core_open = half_edge_after(half_edge_after(core_rise_time) + 2.0 * period_ns);
+    core_open = core_open_edge();
     presented = half_edge_after($realtime);
     return (half_open > core_open) ? ((half_open > presented) ? half_open : presented)
                                    : ((core_open > presented) ? core_open : presented);
@@ -1540,14 +1595,7 @@ module minyar_ce_tb;
   // From the falling edge of a core reset, nothing in flight in the core is expected any more
   bit done_enable_saved = 0;
 
-  longint core_reset_fall = -1;
-
-  function automatic longint cycle_at(input realtime moment);
-    return longint'((moment - period_ns / 2.0) / period_ns + 0.25);
-  endfunction
-
   function automatic void begin_core_reset();
-    core_reset_fall = cycle;
     core_reset_pending = 1;
     epoch++;
     tracked_count = offered_count;
@@ -1673,8 +1721,11 @@ module minyar_ce_tb;
     write_register(CTRL, CTRL_ENABLE | CTRL_CONTINUOUS);
   endtask
 
-  // Core reset falling in each clk_core cycle of a sequence access
+  // Core reset falling in each clk_core cycle around a sequence access. The access is presented LEAD
+  // clk_half cycles into each step, so the first offsets put the fall before it and the access either
+  // meets E1 or E2, or waits for R4.
   task automatic sweep_core_reset_on_sequence(input bit write_access);
+    localparam int LEAD = 3;
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] value;
@@ -1682,6 +1733,10 @@ module minyar_ce_tb;
     bit ok;
     int word;
     int slverr_count;
+    int okay_count;
+    int before_count;
+    int early_count [1:2];
+    int late_count;
     int duration;
     longint start;
 
@@ -1695,20 +1750,32 @@ module minyar_ce_tb;
       read_register(SEQUENCE + 12'(4 * word), value);
     duration = int'(cycle - start) + 4;
     slverr_count = 0;
+    okay_count = 0;
+    before_count = 0;
+    early_count = '{0, 0};
+    late_count = 0;
 
-    for (int offset = 0; offset < duration; offset++) begin
+    for (int offset = 0; offset < duration + 2 * LEAD; offset++) begin
       string timing;
+      real presented;
+      real taken;
+      real expected;
       start = cycle;
       ok = 0;
       fork
-        if (write_access)
-          axil.write(SEQUENCE + 12'(4 * word), new_value, 4'hF, response, ok);
-        else
-          axil.read(SEQUENCE + 12'(4 * word), value, response, ok);
+        begin
+          repeat (LEAD)
+            @(posedge clk_half);
+          if (write_access)
+            axil.write(SEQUENCE + 12'(4 * word), new_value, 4'hF, response, ok);
+          else
+            axil.read(SEQUENCE + 12'(4 * word), value, response, ok);
+        end
         begin
           wait_until_cycle(start + offset);
           axil.reserve(!write_access, write_access);
           pulse_resets(1, 0);
+          wait_past_core_edge(2);
           if (write_access)
             first_access_read(REPEATS, 32'(case_repeats), "core reset during a sequence write");
           else
@@ -1717,15 +1784,31 @@ module minyar_ce_tb;
       join
       if (!ok)
         fail("sequence access cut by a core reset ended without a response");
-      if (write_access)
-        timing = $sformatf("(write taken at clk_core edge %0d, rst_core_n low from edge %0d, response at edge %0d)",
-                           cycle_at(axil.write_taken_time), core_reset_fall, cycle_at(axil.write_response_time));
-      else
-        timing = $sformatf("(read taken at clk_core edge %0d, rst_core_n low from edge %0d, response at edge %0d)",
-                           cycle_at(axil.read_taken_time), core_reset_fall, cycle_at(axil.read_response_time));
+      presented = write_access ? axil.write_presented_time : axil.read_presented_time;
+      taken = write_access ? axil.write_taken_time : axil.read_taken_time;
+      timing = $sformatf("(%0s presented at %0.3f ns and taken at %0.3f ns, rst_core_n low from %0.3f ns to %0.3f ns, response at %0.3f ns)",
+                         write_access ? "write" : "read", presented, taken, core_fall_time, core_rise_time,
+                         write_access ? axil.write_response_time : axil.read_response_time);
+
+      // The channel is free when the access is presented, so its take time follows from the reset alone.
+      expected = core_reset_take_time(presented);
+      if (taken < expected - 0.01 || taken > expected + 0.01)
+        fail($sformatf("sequence %0s at offset %0d taken at %0.3f ns, expected at %0.3f ns %0s",
+                       write_access ? "write" : "read", offset, taken, expected, timing));
+      if (taken < core_fall_time)
+        before_count++;
+      else if (taken < core_fall_edge(1) + 0.01)
+        early_count[1]++;
+      else if (taken < core_fall_edge(2) + 0.01)
+        early_count[2]++;
+      else if (half_edge_after(presented) < core_open_edge() - 0.01)
+        late_count++;
+
       if (response == SLVERR)
         slverr_count++;
-      else if (response != OKAY)
+      else if (response == OKAY)
+        okay_count++;
+      else
         fail($sformatf("sequence access cut by a core reset at offset %0d: response %b", offset, response));
       if (write_access) begin
         read_register(SEQUENCE + 12'(4 * word), value);
@@ -1738,8 +1821,11 @@ module minyar_ce_tb;
         fail($sformatf("sequence read completed with OKAY at offset %0d but returned 0x%08h %0s", offset, value, timing));
       end_core_reset();
     end
-    note($sformatf("core reset across a sequence %0s of %0d cycles: %0d of %0d ended with SLVERR",
-                   write_access ? "write" : "read", duration - 4, slverr_count, duration));
+    note($sformatf("core reset across a sequence %0s of %0d cycles: %0d OKAY, %0d SLVERR; taken before the fall %0d, at E1 %0d, at E2 %0d, held for R4 %0d",
+                   write_access ? "write" : "read", duration - 4, okay_count, slverr_count, before_count,
+                   early_count[1], early_count[2], late_count));
+    if (early_count[1] == 0 || early_count[2] == 0 || late_count == 0 || okay_count == 0 || slverr_count == 0)
+      fail("bench: the core reset sweep missed a take at E1, E2 or R4, or an OKAY or SLVERR response");
   endtask
 
   // Register-domain reset during a sequence write: the owed response is not given, the next access works
@@ -1999,7 +2085,10 @@ module minyar_ce_tb;
                 sample_idle();
               end
             end
-            first_access_read(DROP_COUNT, 32'h0, $sformatf("core reset before a pair starting at R%0d", start));
+            begin
+              wait_past_core_edge(2);
+              first_access_read(DROP_COUNT, 32'h0, $sformatf("core reset before a pair starting at R%0d", start));
+            end
           join
         end
       join
@@ -2016,6 +2105,55 @@ module minyar_ce_tb;
       fail("a pair starting at R3 of a core reset was not admitted");
     wait_estimates(est_formed, 40000);
     note("pairs at the end of a core reset: the start beat at R2 is not taken, at R3 it is");
+  endtask
+
+  // Register accesses taken at E1 and E2 of a core reset are served: a DET_FLOOR write and a REPEATS
+  // read together, the write read back as the first access after the reset
+  task automatic register_access_in_core_reset();
+    logic [31:0] floor;
+    logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_ok;
+    bit read_ok;
+    real edge_time;
+
+    for (int target = 1; target <= 2; target++) begin
+      floor = 32'(random_below(1 << 24));
+      if (floor == 32'(case_floor))
+        floor = floor ^ 32'h1;
+      axil.reserve(1, 1);
+      fork
+        pulse_resets(1, 0);
+        begin
+          @(negedge clk_core);
+          if (target == 2) begin
+            @(posedge clk_half);
+            @(negedge clk_core);
+          end
+          fork
+            axil.write(DET_FLOOR, floor, 4'hF, write_response, write_ok, 1);
+            axil.read(REPEATS, value, read_response, read_ok, 0, 1);
+          join
+        end
+      join
+      edge_time = core_fall_edge(target);
+      if (axil.write_taken_time < edge_time - 0.01 || axil.write_taken_time > edge_time + 0.01
+          || axil.read_taken_time < edge_time - 0.01 || axil.read_taken_time > edge_time + 0.01)
+        fail($sformatf("register write and read presented for E%0d of a core reset (%0.3f ns) taken at %0.3f ns and %0.3f ns",
+                       target, edge_time, axil.write_taken_time, axil.read_taken_time));
+      if (!write_ok || write_response != OKAY)
+        fail($sformatf("DET_FLOOR write taken at E%0d of a core reset: ok %0d, response %b", target, write_ok,
+                       write_response));
+      if (!read_ok || read_response != OKAY || value !== 32'(case_repeats))
+        fail($sformatf("REPEATS read taken at E%0d of a core reset: ok %0d, response %b, value 0x%08h, expected 0x%08h",
+                       target, read_ok, read_response, value, case_repeats));
+      wait_past_core_edge(2);
+      first_access_read(DET_FLOOR, floor, $sformatf("DET_FLOOR written at E%0d of a core reset", target));
+      end_core_reset();
+      write_register(DET_FLOOR, case_floor);
+    end
+    note("register write and read taken at E1 and at E2 of a core reset: both served");
   endtask
 
   // Resets: each at its minimum length, in random traffic, and across sequence accesses
@@ -2035,6 +2173,7 @@ module minyar_ce_tb;
         wait_cycles(2 + random_below(36));
         axil.reserve(0, 1);
         pulse_resets(1, 0);
+        wait_past_core_edge(2);
         first_access_read(DROP_COUNT, 32'h0, "core reset in traffic");
       end
     join
@@ -2046,6 +2185,7 @@ module minyar_ce_tb;
     note("core reset in traffic: estimates match afterwards");
 
     pair_at_core_release();
+    register_access_in_core_reset();
 
     sweep_core_reset_on_sequence(1);
     sweep_core_reset_on_sequence(0);
