@@ -198,13 +198,21 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
        simulation
      - passes; fails on all ten seeds with the old synchronizer
    * - D7
-     - The register port sampled the core reset on ``clk_half`` and could
-       take a transfer at the first ``clk_half`` edge of a core reset.
-     - medium
-     - ``rst_core_n`` also drives a synchronizer in ``clk_half`` that closes
-       the readies as soon as the pin falls.
-     - ``resets``
-     - passes
+     - The core reset, asserted between clock edges, reached the AXI
+       readies, the ``clk_half`` response logic and the sequence memory's
+       write enable combinationally. A master that sees the readies 500 ps
+       late counted a write that the port never took and waited for its
+       response for ever, and a sequence write could be answered twice, not
+       at all, or with a response that did not match the memory.
+     - high
+     - The register domain samples the core reset in two ``clk_half`` flops
+       and the core's sequence path in two ``clk_core`` flops. The readies
+       fall after the third ``clk_half`` edge, every access taken is
+       answered, the core answers every sequence access it was given, and
+       the memory's write enable and done come from one flop.
+     - ``make port-reset`` (in CI), ``resets``
+     - passes on 0a6cb22. On b7c5af0 ``port-reset`` hangs at 60 of 1,014
+       points and ``resets`` fails on a ready that changes between edges
    * - D8
      - The mutant of ``regs.sv`` line 195 (a waiting read passes a waiting
        write) survives at ``NUM_CMUL`` = 2.

@@ -178,8 +178,9 @@ exceptions:
 Mode   Exception                     Reason
 =====  ============================  ==============================================
 both   1 ns maximum delay from both  The pins set the synchronizer flops directly,
-       reset pins, clock latency     so only their wires to the set pins are
-       ignored                       bounded, to one ``clk_core`` period.
+       reset pins, clock latency     so their wires to the set pins, and on to
+       ignored                       the flops that sample the core reset, are
+                                     bounded to one ``clk_core`` period.
 both   Hold cut from both reset      Their arrival has no relation to the clocks.
        pins
 func   ``scan_enable`` held at 0     Keeps the scan multiplexers and the
@@ -224,7 +225,7 @@ Full scan uses 16 chains, each within one clock domain, on ``scan_enable``,
 ``scan_in[15:0]`` and ``scan_out[15:0]``. In shift mode ``scan_enable`` is
 1, both clocks run at 100 MHz, and both reset pins are held high. The scan
 flops are ``SDFHx*`` cells with only a QN output, so the chains invert, and
-the patterns must take each chain's inversions from the netlist. The six reset
+the patterns must take each chain's inversions from the netlist. The four reset
 synchronizer flops have an asynchronous set and no scan twin in the kit, so
 they are outside the chains. In run 011 the scan shift simulation on the
 final netlist shifted all 16 chains (11,856 flops) in 1,580 cycles at

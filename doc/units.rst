@@ -15,6 +15,9 @@ Module             Function
 =================  ================================================================
 ``reset_sync``     Two flops in the target domain. Input ``reset_n`` (asynchronous,
                    active low), output ``reset`` (active high).
+``reset_sample``   Two plain flops that sample ``reset_in``, a reset asserted
+                   asynchronously in another domain or in this one, so that
+                   ``reset`` asserts and releases on ``clk`` edges.
 ``clock_gate``     Wraps ``ICGx1_ASAP7_75t_R``. Inputs ``clk``, ``enable``,
                    ``scan_enable``, ``reset``; output ``gated_clk``. The cell's test
                    enable is ``scan_enable | reset``, so the gate is open during scan
@@ -187,4 +190,9 @@ exactly once, and catches the core's pulses (``drop_event``,
 ``frame_event``, ``fit_done``, ``last_accepted``) on ``clk_core`` until the
 register domain has taken them. It keeps ``DROP_COUNT``, ``FRAME_COUNT`` and
 ``EST_COUNT`` and makes the ``DONE`` event from ``fit_done`` and
-``last_accepted``.
+``last_accepted``. Besides the two domain resets it takes the core reset
+twice more through ``reset_sample``: as ``reset_core_half`` on ``clk_half``,
+which closes the port and refuses sequence accesses still held there, and as
+``reset_sequence`` on ``clk_core``, with which the core side refuses a
+sequence access it was given but not finished. Either way the access gets
+one answer.
