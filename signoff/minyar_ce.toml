@@ -52,7 +52,7 @@ reason = "scan flops and chains are added by the flow after synthesis"
 scheme = "reset"
 from = ["rst_core_n", "rst_half_n"]
 modes = ["func"]
-reason = "reset pins from the chip's reset controller. rst_core_n sets both flops of u_core_reset_sync (clk_core) when it falls, and rst_half_n both flops of u_half_reset_sync (clk_half); each releases synchronously on the second edge of its own clock after the pin rises. The clk_core domain reads reset_core directly. The register domain reads the core reset only through the two clk_half flops of u_core_half_reset_sample, and the sequence access path in the core through the two clk_core flops of u_sequence_reset_sample, so both see its assertion and release on their own clock edges"
+reason = "reset pins from the chip's reset controller. rst_core_n sets both flops of u_core_reset_sync (clk_core) when it falls, and rst_half_n both flops of u_half_reset_sync (clk_half); each releases synchronously on the second edge of its own clock after the pin rises. The clk_core domain reads reset_core directly. The register domain reads the core reset only through the two clk_half flops of u_core_half_reset_sample, and the sequence access path in the core through the two clk_core flops of u_sequence_reset_sample, so both see its assertion and release on their own clock edges. The core side of the register port (regs_core) also reads reset_half directly in clk_core flops, only to clear its counters and held events and to drop requests, all of which the register-domain reset discards, so flops that take its assertion one edge apart leave no lasting difference"
 
 # Register port: responses are OKAY (00) or SLVERR (10), and word addresses ignore bits 1:0
 [[allow]]
