@@ -101,8 +101,94 @@ foreach inst $locked {
 check_placement -verbose
 
 global_route -end_incremental
-# Should the route still stop on a pin without an access point, the wires of that pin's net are
-# destroyed and the route is run again. The log file lags, so the messages are read from a copy.
+
+# A routed cell next to a new or resized one can lose its pin access under its own wires, and the
+# router then stops on that pin (DRT-1231) once it rips the net up. In run 014 it stopped on three such
+# pins in three attempts. The wires of every data net on a cell that touches a moved cell are destroyed
+# beforehand, and the router routes them again from their guides. Clock nets keep their wires, so the
+# tree's timing stays as the clock step left it.
+proc signal_nets_of {insts {skip {POWER GROUND}}} {
+  set nets [dict create]
+  foreach inst $insts {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni $skip} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Neighbours: cells in the same row whose outline comes within 0.2 um of a given cell, binned by 2 um
+# columns
+set bin_width [expr {2 * [$block getDbUnitsPerMicron]}]
+set halo [expr {[$block getDbUnitsPerMicron] / 5}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set column [expr {([$box xMin] - $halo) / $bin_width}]} \
+      {$column <= ([$box xMax] + $halo) / $bin_width} {incr column} {
+    dict lappend bins $column $inst
+  }
+}
+
+proc neighbours_of {insts} {
+  global bins bin_width halo
+  set found [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    for {set column [expr {$x0 / $bin_width}]} {$column <= $x1 / $bin_width} {incr column} {
+      if {![dict exists $bins $column]} {
+        continue
+      }
+      foreach other [dict get $bins $column] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] > $y0
+            && [$other_box yMin] < $y1} {
+          dict set found [$other getName] $other
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_masters $name] || [dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set neighbours [neighbours_of $changed]
+set cleared [destroy_wires [signal_nets_of $neighbours {POWER GROUND CLOCK}]]
+utl::report "ECO route: [llength $changed] new or resized cells, [llength $neighbours] cells beside them,\
+  wires of $cleared nets destroyed"
+
+# Should the route still stop on a pin without an access point, the wires of the nets on that pin's
+# cell and its neighbours are destroyed and the route runs again. A third stop destroys every signal
+# wire, and the route starts over from the guides. The log file lags, so the messages are read from a
+# copy.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(MINYAR_OUTPUT).drc.rpt} message]
@@ -112,20 +198,29 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set matches [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
   set pins [lsort -unique [lmap {match pin} $matches {set pin}]]
-  if {$attempt >= 3 || [llength $pins] == 0} {
+  if {$attempt >= 4 || [llength $pins] == 0} {
     utl::error FLW 975 "Detailed route failed after $attempt attempts: $message"
   }
+  if {$attempt == 3} {
+    set all_nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend all_nets $net
+      }
+    }
+    utl::report "Route attempt $attempt stopped at [join $pins {, }]: wires of [destroy_wires $all_nets] nets destroyed"
+    continue
+  }
+  set insts {}
   foreach pin $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 976 "No net at $pin, reported without an access point."
     }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    utl::report "Route attempt $attempt stopped at $pin: wires of [[$iterm getNet] getName] destroyed"
+    lappend insts [$iterm getInst]
   }
+  set count [destroy_wires [signal_nets_of [neighbours_of $insts]]]
+  utl::report "Route attempt $attempt stopped at [join $pins {, }]: wires of $count nets destroyed"
 }
 
 # Rows of each threshold voltage need fillers of their own (DPL-0050).

@@ -74,11 +74,12 @@ GDS checks of the hand-off) and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of continuous integration: model checks, `signoff run signoff/minyar_ce.toml --only lock,design,bench,coverage,mutants`, the reset tests from random register values, the flow through global placement with its rules and the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | The test command of continuous integration: model checks, `signoff run signoff/minyar_ce.toml --only lock,design,bench,coverage,mutants`, the reset tests from random register values, the register port test against core resets, the flow through global placement with its rules and the floorplan check, and `signoff run --early` on the placed database |
 | `make signoff` | The design rebuilt to GDS and views, `signoff run signoff/minyar_ce.toml`, and the project's own checks on the final database (clocks, cells, floorplan, scan shift, four-state reset simulation, macro clock table against `doc/macro_clocks.rst`); fails when any of them fails. From a clean checkout it took 6 h 58 min at 8 threads and up to 37.0 GiB in run 012, with other work on the machine (5 h 34 min in run 011) |
 | `make synth`, `make floorplan`, `make place` | The flow through detailed placement, each stage from the saved database of the one before |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views` | Clock trees, global and detailed routing, the ECO on the routed database, the final database and GDS, and the hand-off views |
 | `make reset-random` | The reset tests of the bench from random register values on ten Verilator seeds (`scripts/reset_random.tcl`), in CI too |
+| `make port-reset` | The register port against core resets that fall around its `clk_half` edges, in Icarus at `NUM_CMUL` = 4 with a master that sees the port through 0 to 1,000 ps of wiring: every access it counts must get one response, and a sequence write must answer OKAY exactly when the word changed (`scripts/port_reset_sim.tcl`), in CI too |
 | `make handoff-check` | A small top of our own loads the hand-off views: ports across LEF, Liberty, netlist and RTL, legal placement, a detailed route with chip buses straight over the block on the reserved M7 tracks, Liberty against flat timing within 10 ps, and a KLayout merge of the GDS (`scripts/handoff_check.tcl`) |
 | `make model-check` | Regenerates the bench vectors and compares them, and checks the model against floating point |
 | `python3 model/gen_cases.py` | Writes the bench vectors in `tests/cases/` |
