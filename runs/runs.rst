@@ -25,4 +25,6 @@ Run  What                                                   Stage       WNS (ps)
 012  make signoff of f7fe301, SIGNOFF PASS, as run 011      final       +11.9     0         +9.7       0         0    13,749 um2
 013  macro branch T1, far stages on the trunk, 377.9 ps     global rt.  --        --        --         0         --   --
 013  macro branch T2, own macro stage, 17 of 19 leads       global rt.  -35.2     -251.1    +19.0      0         --   --
+014  make signoff of 0a6cb22, sampled core reset            global rt.  -55.7     -797.6    +20.9      0         --   --
+014  detailed route, 0 violations, ECO route stopped        route       --        --        --         --        --   --
 ===  =====================================================  ==========  ========  ========  =========  ========  ===  ====================

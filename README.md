@@ -17,40 +17,43 @@ coefficients leave on the east edge.
 
 ## Status
 
-The block is **signed off** at commit f7fe301: run 012, one `make signoff`
-from a clean checkout of that commit with the locked limits beside it, gave
-**SIGNOFF PASS** (29 checks, setup +11.9 ps at SS, hold +9.7 ps at FF)
-and every own check passed (`runs/012_make_signoff.rst`). It rebuilt the
-same databases and views as run 011, release 1.0 (`runs/011_release.rst`,
-`doc/release.rst`), whose sign-off was open only on its old record and
-macro table. Clock insertion is 320.0 ps at SS against the specification's
-350 ps.
+HEAD is **not signed off**. Its RTL (commit 0a6cb22) lets the register
+domain and the core's sequence path see the core reset only through
+sampling flops, so the AXI readies fall after a `clk_half` edge and every
+access taken is answered (design review D7). Run 014, the `make signoff` of
+that RTL, routed the design with 0 violations and stopped in the first ECO
+round, whose incremental route met pins without access three times
+(`runs/014_make_signoff.rst`). The ECO script now clears the wires beside
+every new cell first. It has not yet been through a full run, so the layout
+of HEAD's RTL, its record and its macro table are still to come.
 
-One target of the plan's own is missed and stands in `signoff/pending`:
-six macros lead their registers by less than the plan's 40 to 60 ps at FF
-(the five running-average banks by 23.0 to 32.6 ps, `u_coef_mem_1` by 38.0
-ps). Every macro path meets setup and hold.
-
-The macro clock branch has changed since f7fe301 (`runs/013_macro_lead.rst`,
-judged at global route on run 011's placement: 17 of 19 macros in the
-window). It has not yet been through a full `make signoff`, so HEAD is not
-signed off, and the record and the macro table stand in `signoff/pending`
-until that run renews them.
+The last signed-off layout is commit f7fe301: run 012, one `make signoff`
+from a clean checkout with the locked limits beside it, gave **SIGNOFF
+PASS** (29 checks, setup +11.9 ps at SS, hold +9.7 ps at FF) and every own
+check passed (`runs/012_make_signoff.rst`), rebuilding release 1.0 of run
+011 (`doc/release.rst`). Its RTL has the register-port fault of review D7,
+so it is not the RTL of HEAD. The layout rows of the table below are that
+run's. One target of the plan's own is missed there and stands in
+`signoff/pending`: six macros lead their registers by less than 40 to 60 ps
+at FF (the five running-average banks by 23.0 to 32.6 ps, `u_coef_mem_1` by
+38.0 ps). In run 014 the ECO's clock step read all 19 macros at 39.8 to
+54.6 ps on the routed database, before the run stopped.
 
 `NUM_CMUL` is 2: the reason is in `runs/001_sizing.rst`. **RTL freeze** is
 declared at commit d0a0316 (the RTL of run 005). Later changes to `rtl/`
-have a failing test as their reason; the last one is the reset
-synchronizer of commit 7b931e3.
+have a failing test as their reason; the last one is the sampled core
+reset of commit 0a6cb22 (`make port-reset` and the bench's `resets` test
+fail without it).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Pair period, sustained workload (`bench_pair_cycles`) | 2,400 cycles | 2,046 | sign-off bench, run 012 (f7fe301) |
-| Latency, final repeat to last coefficient and fit (`bench_max_latency_cycles`) | 6,500 cycles | 6,172 | sign-off bench, run 012 (f7fe301) |
-| RTL coverage, lines and branches | 90% | 99.7%, 98.7% | sign-off coverage, run 012 (f7fe301) |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (survivors in `tb/README.rst`) | sign-off mutants, run 012 (f7fe301) |
-| Synthesized cells (`NUM_CMUL` = 2) | 100,000 | 87,745 | `make synth`, run 012 (f7fe301) |
-| Starting utilization, die area | 52%, 43,100 um2 | 52.01% (core 178.3 x 231.7 um), 43,083.8 um2 | floorplan check, run 012 (f7fe301) |
-| Outline aspect, north-south over east-west | 1.3 | 1.300 | floorplan check, run 012 (f7fe301) |
+| Pair period, sustained workload (`bench_pair_cycles`) | 2,400 cycles | 2,046 | `make ci` bench on 5d93b75 |
+| Latency, final repeat to last coefficient and fit (`bench_max_latency_cycles`) | 6,500 cycles | 6,172 | `make ci` bench on 5d93b75 |
+| RTL coverage, lines and branches | 90% | 99.7%, 98.7% | `make ci` coverage on 5d93b75 |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (survivors in `tb/README.rst`) | `make ci` mutants on 5d93b75 |
+| Synthesized cells (`NUM_CMUL` = 2) | 100,000 | 87,557 | synthesis of run 014 (0a6cb22) |
+| Starting utilization, die area | 52%, 43,100 um2 | 51.95% (core 178.3 x 231.7 um), 43,083.8 um2 | floorplan check, run 014 (0a6cb22) |
+| Outline aspect, north-south over east-west | 1.3 | 1.300 | floorplan check, run 014 (0a6cb22) |
 | Setup at SS / hold at FF, routed, sign-off | 0 | +11.9 ps / +9.7 ps | `signoff run`, run 012 (f7fe301) |
 | Data pins over the slew limit | 0 | 0 | `signoff run`, run 012 (f7fe301) |
 | Flop clock slew at TT, port register skew | 60 ps, 50 ps | 53.8 ps, 27.4 ps | `signoff run`, run 012 (f7fe301) |
