@@ -238,8 +238,8 @@ mid-estimate
 mid-estimate                                       starts.
 A pair ends while an admitted pair waits           Dropped and counted.
 A pair ends while the block is not armed           Dropped and counted.
-``sample_start`` on a later beat of a pair, the   Framing error. The partial pair is discarded and
-64th included                                      the start begins a new pair.
+``sample_start`` on beat 2 to 64 of a pair         Framing error. The partial pair is discarded and
+                                                   the start begins a new pair.
 Gaps in ``sample_valid``                           No effect. Beats are counted only when valid.
 AXI write and read of one address in one cycle     The read returns the value before the write.
 Access during either reset                         Not taken once the ready is low (see Resets).
