@@ -66,15 +66,40 @@ stop, which was enough in runs 007 to 012, where the rounds added tens of
 hold buffers. With over a thousand new cells the router met a new such pin
 in every attempt, 5 to 30 minutes in.
 
-Fix
----
+Second ECO attempt
+------------------
 
 Commit ec31bc1 destroys, before the first attempt, the wires of every data
 net on a cell in the same row within 0.2 um of a new or resized cell, so
 that the router routes them again from their guides. A stop on a pin
 clears the nets of that cell and its neighbours, and a third stop destroys
-every signal wire and routes again from the guides. On run 014's database,
-with every 70th cell marked as changed, the step found 11,660 cells beside
-them and destroyed the wires of 13,895 nets in 59 s. ``make signoff`` was
-started again in the same clone at 19:32, from the routed database, with
-this script.
+every signal wire and routes again from the guides. ``make signoff`` was
+started again in the same clone at 19:32 with this script, from the routed
+database. The repair repeated the first attempt's figures, and the new step
+printed::
+
+    ECO route: 1371 new or resized cells, 2706 cells beside them, wires of 2868 nets destroyed
+
+The route went from 12,379 violations to 1,817 and then stopped again, 20 s
+into its second iteration, on a flop that is neither changed nor beside a
+changed cell::
+
+    [ERROR DRT-1231] Pin u_bin_unit.gen_unit\[1\].u_cmul.u_operand.q\[100\]$_DFF_P_/SI does not have access point
+    Route attempt 1 stopped at u_bin_unit.gen_unit\[1\].u_cmul.u_operand.q\[100\]$_DFF_P_/SI: wires of 12 nets destroyed
+
+The stops come when the router rips up a net in a later iteration, not
+while it routes the nets that the ECO changed, so clearing around the
+changed cells does not reach them. The run was stopped during the second
+attempt, so no final database, sign-off or own check exists for HEAD's RTL.
+
+Next
+----
+
+The pins without access can be found before the route: ``pin_access`` on
+the ECO's database lists them, and their nets and neighbours can be cleared
+at once instead of one stop at a time. Failing that, an ECO round with
+hundreds of new cells can destroy every signal wire and route from the
+guides, at about the cost of the first detailed route (1 h 12 min at 12
+threads). The 1,249 hold buffers of round 1, against 5 ps of margin, are
+also worth reading. The worst endpoints were scan inputs (``/SI``), and how
+many of the 1,273 were was not counted.
