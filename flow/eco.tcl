@@ -104,9 +104,10 @@ global_route -end_incremental
 
 # A routed cell next to a new or resized one can lose its pin access under its own wires, and the
 # router then stops on that pin (DRT-1231) once it rips the net up. In run 014 it stopped on three such
-# pins in three attempts. The wires of every data net on a cell that touches a moved cell are destroyed
-# beforehand, and the router routes them again from their guides. Clock nets keep their wires, so the
-# tree's timing stays as the clock step left it.
+# pins in three attempts. The wires of every data net on a cell that touches a changed cell are
+# destroyed beforehand, and the router routes them again from their guides. Clock nets keep their
+# wires, so the tree's timing stays as the clock step left it. This did not end the stops in run 014,
+# so the loop below still has the last word.
 proc signal_nets_of {insts {skip {POWER GROUND}}} {
   set nets [dict create]
   foreach inst $insts {
