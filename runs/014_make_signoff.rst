@@ -87,10 +87,20 @@ changed cell::
     [ERROR DRT-1231] Pin u_bin_unit.gen_unit\[1\].u_cmul.u_operand.q\[100\]$_DFF_P_/SI does not have access point
     Route attempt 1 stopped at u_bin_unit.gen_unit\[1\].u_cmul.u_operand.q\[100\]$_DFF_P_/SI: wires of 12 nets destroyed
 
+The second attempt went from 14,242 violations to 3,640 and stopped early
+in its second iteration on the pin that had ended the first run's third
+attempt::
+
+    [ERROR DRT-1231] Pin u_bin_unit.u_reciprocal.gen_stage\[5\].u_stage.q\[30\]$_DFFE_PP_/D does not have access point
+    Route attempt 2 stopped at u_bin_unit.u_reciprocal.gen_stage\[5\].u_stage.q\[30\]$_DFFE_PP_/D: wires of 7 nets destroyed
+
 The stops come when the router rips up a net in a later iteration, not
 while it routes the nets that the ECO changed, so clearing around the
-changed cells does not reach them. The run was stopped during the second
-attempt, so no final database, sign-off or own check exists for HEAD's RTL.
+changed cells does not reach them, and the same pin stopping both runs
+points at that cell's pin access rather than at the wires alone. The third
+attempt had just started when the run was stopped (a stop there destroys
+every signal wire for a fourth), so no final database, sign-off or own
+check exists for HEAD's RTL.
 
 Next
 ----
