@@ -122,7 +122,7 @@ $(RESULTS)/5_route.done: $(RESULTS)/5_1_grt.odb
 # density fill, final database, netlist, DEF and extracted SPEF, then the GDS
 final: $(RESULTS)/6_final.odb $(REPORTS)/6_final_checks.txt
 
-# ECO on the routed database in two rounds, each a repair on extracted parasitics and an incremental
+# ECO on the routed database in two rounds, each a repair on extracted parasitics and a detailed
 # route. The first also mends the clock tree and starts from the router's own output (5_3_fillcell.odb),
 # so the stage can run again. The second repairs what the first round's route left, and writes
 # 5_route.odb, the flow's input to the final stage.

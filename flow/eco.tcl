@@ -103,11 +103,15 @@ check_placement -verbose
 global_route -end_incremental
 
 # A routed cell next to a new or resized one can lose its pin access under its own wires, and the
-# router then stops on that pin (DRT-1231) once it rips the net up. In run 014 it stopped on three such
-# pins in three attempts. The wires of every data net on a cell that touches a changed cell are
-# destroyed beforehand, and the router routes them again from their guides. Clock nets keep their
-# wires, so the tree's timing stays as the clock step left it. This did not end the stops in run 014,
-# so the loop below still has the last word.
+# router then stops on that pin (DRT-1231) once it rips the net up. Run 014's first ECO route stopped
+# on three untouched pins in three attempts, and again twice after the wires beside every changed cell
+# were cleared. The main route, which routes every net from its guides, never stopped so. An ECO that
+# changes more than 200 cells (run 014's first round: 1,371) therefore destroys every signal wire and
+# routes the signal nets from their guides; a smaller one clears the data nets of the cells beside the
+# changed ones and routes incrementally. Clock nets keep their wires in both, so the tree's timing stays
+# as the clock step left it.
+set full_route_cells 200
+
 proc signal_nets_of {insts {skip {POWER GROUND}}} {
   set nets [dict create]
   foreach inst $insts {
@@ -134,6 +138,17 @@ proc destroy_wires {nets} {
     }
   }
   return $count
+}
+
+# every net but supplies and clocks
+proc data_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # Neighbours: cells in the same row whose outline comes within 0.2 um of a given cell, binned by 2 um
@@ -181,15 +196,24 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-set neighbours [neighbours_of $changed]
-set cleared [destroy_wires [signal_nets_of $neighbours {POWER GROUND CLOCK}]]
-utl::report "ECO route: [llength $changed] new or resized cells, [llength $neighbours] cells beside them,\
-  wires of $cleared nets destroyed"
+set full_route [expr {[llength $changed] > $full_route_cells}]
+if {$full_route} {
+  set cleared [destroy_wires [data_nets]]
+  utl::report "ECO route: [llength $changed] new or resized cells, wires of every data net ($cleared) destroyed"
+} else {
+  set neighbours [neighbours_of $changed]
+  set cleared [destroy_wires [signal_nets_of $neighbours {POWER GROUND CLOCK}]]
+  utl::report "ECO route: [llength $changed] new or resized cells, [llength $neighbours] cells beside them,\
+    wires of $cleared nets destroyed"
+}
 
-# Should the route still stop on a pin without an access point, the wires of the nets on that pin's
-# cell and its neighbours are destroyed and the route runs again. A third stop destroys every signal
-# wire, and the route starts over from the guides. The log file lags, so the messages are read from a
-# copy.
+# the placed database, from which the route can be tried again
+write_db [file rootname $::env(MINYAR_OUTPUT)]_placed.odb
+
+# Should an incremental route stop on a pin without an access point, every data wire is destroyed and
+# the route runs again from the guides. Should a route from the guides stop, the wires of every net on
+# that pin's cell and its neighbours, clock nets included, are destroyed and it runs once more. The
+# log file lags, so the messages are read from a copy.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(MINYAR_OUTPUT).drc.rpt} message]
@@ -199,19 +223,16 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set matches [regexp -all -inline {Pin (\S+) does not have access point} "$output\n$message"]
   set pins [lsort -unique [lmap {match pin} $matches {set pin}]]
-  if {$attempt >= 4 || [llength $pins] == 0} {
+  if {[llength $pins] == 0 || $attempt >= 3 || ($full_route && [info exists full_stop])} {
     utl::error FLW 975 "Detailed route failed after $attempt attempts: $message"
   }
-  if {$attempt == 3} {
-    set all_nets {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND}} {
-        lappend all_nets $net
-      }
-    }
-    utl::report "Route attempt $attempt stopped at [join $pins {, }]: wires of [destroy_wires $all_nets] nets destroyed"
+  if {!$full_route} {
+    set full_route 1
+    utl::report "Route attempt $attempt stopped at [join $pins {, }]: wires of [destroy_wires [data_nets]]\
+      data nets destroyed"
     continue
   }
+  set full_stop $attempt
   set insts {}
   foreach pin $pins {
     set iterm [$block findITerm $pin]
