@@ -102,14 +102,9 @@ check_placement -verbose
 
 global_route -end_incremental
 
-# A routed cell next to a new or resized one can lose its pin access under its own wires, and the
-# router then stops on that pin (DRT-1231) once it rips the net up. Run 014's first ECO route stopped
-# on three untouched pins in three attempts, and again twice after the wires beside every changed cell
-# were cleared. The main route, which routes every net from its guides, never stopped so. An ECO that
-# changes more than 200 cells (run 014's first round: 1,371) therefore destroys every signal wire and
-# routes the signal nets from their guides; a smaller one clears the data nets of the cells beside the
-# changed ones and routes incrementally. Clock nets keep their wires in both, so the tree's timing stays
-# as the clock step left it.
+# An ECO that changes more than 200 cells (run 014's first round: 1,371) destroys every data wire and
+# routes the data nets from their guides, as the main route does; a smaller one routes incrementally.
+# Clock nets keep their wires in both, so the tree's timing stays as the clock step left it.
 set full_route_cells 200
 
 proc signal_nets_of {insts {skip {POWER GROUND}}} {
@@ -149,6 +144,129 @@ proc data_nets {} {
     }
   }
   return $nets
+}
+
+# A net whose wire ends on one of its own pin shapes exactly on a gcell grid line, short of the pin's
+# access point, stops the router (DRT-1231 "does not have access point") when a later iteration rips it
+# up in a worker whose edge is that line: the wire's end puts the pin in the worker, the access point
+# lies outside. All four pins that stopped run 014's ECO routes were of this kind, among 58 such nets
+# on its routed database, none of them a clock net. The router leaves such ends where its workers met;
+# they are harmless in its own session and stop it only when read back from the database. Their wires
+# are destroyed before every ECO route.
+proc wire_points {wire} {
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  set layer ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last [lrange [$wire getCoord [$decoder getJunctionValue]] 0 1]
+      lappend points $layer $last
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set last [lrange [$decoder getPoint] 0 1]
+      lappend points $layer $last
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      lappend points $bottom $last $top $last
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+  return $points
+}
+
+# pin shapes of a cell pin in design coordinates, as layer and rectangle pairs
+proc pin_rects {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getOrigin] x y
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    utl::error FLW 977 "[$inst getName] has orientation $orient, which the boundary search does not handle."
+  }
+  set rects {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL"} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set x1 [$shape xMax]
+      set y0 [$shape yMin]
+      set y1 [$shape yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {-$x1}] [expr {-$x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {-$y1}] [expr {-$y0}]] y0 y1
+      }
+      lappend rects [$layer getName] [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+  }
+  return $rects
+}
+
+proc boundary_nets {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    utl::error FLW 978 "The database has no gcell grid."
+  }
+  set lines_x [dict create]
+  foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+  }
+  set lines_y [dict create]
+  foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+  }
+  set found {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+      continue
+    }
+    set points [wire_points $wire]
+    set hit 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set access {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lassign [$point getPoint] x y
+        lappend access [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]]
+      }
+      foreach {layer rect} [pin_rects $iterm] {
+        lassign $rect x0 y0 x1 y1
+        foreach {point_layer point} $points {
+          lassign $point x y
+          if {$point_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1
+              && $point ni $access && ([dict exists $lines_x $x] || [dict exists $lines_y $y])} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
 }
 
 # Neighbours: cells in the same row whose outline comes within 0.2 um of a given cell, binned by 2 um
@@ -196,15 +314,16 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+set boundary [boundary_nets]
+utl::report "ECO route: [llength $boundary] nets end on their own pin at a gcell line:\
+  [join [lmap net [lrange $boundary 0 9] {$net getName}] {, }]"
+destroy_wires $boundary
 set full_route [expr {[llength $changed] > $full_route_cells}]
 if {$full_route} {
   set cleared [destroy_wires [data_nets]]
   utl::report "ECO route: [llength $changed] new or resized cells, wires of every data net ($cleared) destroyed"
 } else {
-  set neighbours [neighbours_of $changed]
-  set cleared [destroy_wires [signal_nets_of $neighbours {POWER GROUND CLOCK}]]
-  utl::report "ECO route: [llength $changed] new or resized cells, [llength $neighbours] cells beside them,\
-    wires of $cleared nets destroyed"
+  utl::report "ECO route: [llength $changed] new or resized cells, incremental"
 }
 
 # the placed database, from which the route can be tried again
