@@ -50,7 +50,7 @@ stage after the tap of each macro above 55 ps::
 
 Seven macros got a stage and twelve were kept, so all 19 read 39.8 to 54.6
 ps at FF after the step. The repair then took setup from -28.8 to +10.2 ps
-and inserted 1,249 hold buffers for 1,273 endpoints inside the 5 ps hold
+and inserted 1,249 hold buffers for 1,273 endpoints inside the 10 ps hold
 margin, with 1,371 new or resized cells in all.
 
 The incremental route stopped three times on a pin without an access point,
@@ -110,6 +110,9 @@ the ECO's database lists them, and their nets and neighbours can be cleared
 at once instead of one stop at a time. Failing that, an ECO round with
 hundreds of new cells can destroy every signal wire and route from the
 guides, at about the cost of the first detailed route (1 h 12 min at 12
-threads). The 1,249 hold buffers of round 1, against 5 ps of margin, are
+threads). The 1,249 hold buffers of round 1, against 10 ps of margin, are
 also worth reading. The worst endpoints were scan inputs (``/SI``), and how
 many of the 1,273 were was not counted.
+
+Run 015 found the cause of the stops on this run's routed database and
+continued from it (``runs/015_make_signoff.rst``).
