@@ -51,6 +51,12 @@ $(RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/config.mk
 	$(ORFS) $(RESULTS)/1_2_yosys.v
 	tclsh flow/synth_cells.tcl $(REPORTS)/synth_stat.txt $(NUM_CMUL) | tee $(REPORTS)/synth_cells.txt
 
+# the synthesized netlist with the CORDIC register names of the routed database, for the sign-off
+# comparison of the final netlist with it
+$(RESULTS)/1_2_yosys_named.v: $(RESULTS)/1_2_yosys.v flow/synth_names.tcl
+	tclsh flow/synth_names.tcl $< $@.tmp
+	mv $@.tmp $@
+
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(CONSTRAINTS)
 	cp flow/minyar_ce_flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
@@ -291,7 +297,7 @@ FINAL_CHECKS := $(WORK_HOME)/checks/final
 
 .PHONY: signoff own-checks
 
-signoff: $(RESULTS)/6_final.gds views $(REPORTS)/6_final_checks.txt
+signoff: $(RESULTS)/6_final.gds views $(REPORTS)/6_final_checks.txt $(RESULTS)/1_2_yosys_named.v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -350,7 +356,7 @@ reset-random:
 port-reset:
 	tclsh scripts/port_reset_sim.tcl -work $(CURDIR)/build/port_reset -cmul 4
 
-early: $(RESULTS)/3_3_place_gp.odb
+early: $(RESULTS)/3_3_place_gp.odb $(RESULTS)/1_2_yosys_named.v
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 
 ci: model-check bench reset-random port-reset ci-flow early

@@ -253,32 +253,20 @@ Each macro is clocked 40 to 60 ps ahead of its neighbouring registers at FF
 clock arrivals lists, for each of the 19 macros at SS and FF, the arrival at
 its clock pin, the mean arrival at its neighbouring registers, the offset
 between them, the number of those registers, and the worst setup and hold
-slack of the macro's own paths. It holds the figures of run 011, and
-``make signoff`` compares every later database with it. In run 011 the
-least margins through a macro were 154.0 ps of setup at SS on
-``u_average_mem_0`` and 11.6 ps of hold at FF on ``u_average_mem_2``, and
-both rest on the derated typical view.
+slack of the macro's own paths. It holds the figures of run 015, and
+``make signoff`` compares every later database with it. In run 015 all 19
+macros lead by 41.1 to 57.4 ps at FF, and the least margins through a macro
+are 143.5 ps of setup at SS on ``u_fft_bank_a_0`` and 10.1 ps of hold at FF
+on ``u_capture_mem_1`` and ``u_fft_bank_b_3``, both resting on the derated
+typical view.
 
 Open items
 ----------
 
 Release 1.0 is run 011, signed off by its repeat, run 012, which passed
-the sign-off command and every own check with the same database. One
-target of the Minyar-CE specification's own clock plan is missed.
-
-==================  =============================  ===========  ===========  =========
-Target              Where                          Limit        Run 011      Missed by
-==================  =============================  ===========  ===========  =========
-Macro clock ahead   ``u_average_mem_0`` to ``_4``  40 to 60 ps  23.0 to      7.4 to
-                    at FF                                       32.6 ps      17.0 ps
-Macro clock ahead   ``u_coef_mem_1`` at FF         40 to 60 ps  38.0 ps      2.0 ps
-==================  =============================  ===========  ===========  =========
-
-The five running-average banks are clocked from taps on the east macro
-stages of the trunk, which drive up to seven taps over long wires, and the
-branch builder read each lead before the later taps slowed it. Their input
-paths meet hold through hold buffers instead of the lead. The other 13
-macros are within the window, and every macro path meets setup and hold at
-SS and FF. The block's clock insertion (320.0 ps at SS) meets the 350 ps of
-the specification. A new macro branch is in the flow after release 1.0 and
-has not yet been routed.
+the sign-off command and every own check with the same database. Its RTL
+has the register-port fault of design review D7, and six of its macros
+missed the plan's clock lead. Run 015 is the layout of the mended RTL with
+the new macro branch: every macro leads by 40 to 60 ps at FF. The other
+figures of this document (views, port timing, supplies, scan) are run
+011's, read from its views, and were not read again from run 015's.

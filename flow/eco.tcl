@@ -147,12 +147,11 @@ proc data_nets {} {
 }
 
 # A net whose wire ends on one of its own pin shapes exactly on a gcell grid line, short of the pin's
-# access point, stops the router (DRT-1231 "does not have access point") when a later iteration rips it
-# up in a worker whose edge is that line: the wire's end puts the pin in the worker, the access point
+# access point, stops the router (DRT-1231 "does not have access point") when it rips the net up in a
+# worker whose edge is that line: the end of the wire puts the pin in the worker, the access point
 # lies outside. All four pins that stopped run 014's ECO routes were of this kind, among 58 such nets
-# on its routed database, none of them a clock net. The router leaves such ends where its workers met;
-# they are harmless in its own session and stop it only when read back from the database. Their wires
-# are destroyed before every ECO route.
+# on its routed database, none of them a clock net. Their wires are destroyed before every ECO route,
+# and the router routes them from their guides.
 proc wire_points {wire} {
   set points {}
   set decoder [odb::dbWireDecoder]

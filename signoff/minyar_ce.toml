@@ -3,7 +3,7 @@ include = "signoff/minyar_ce.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/minyar_ce/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/minyar_ce/base/1_2_yosys_named.v"
 odb = "build/flow/results/asap7/minyar_ce/base/6_final.odb"
 gds = "build/flow/results/asap7/minyar_ce/base/6_final.gds"
 

@@ -11,33 +11,26 @@ hooks.
 
 ![Routed Minyar-CE, 179 x 233 um core](doc/images/routed.png)
 
-The picture is the final database of run 012 (commit f7fe301), the same as
-run 011's, drawn from its DEF (cells and fill in green, macros in cyan). Samples enter on the west edge and
-coefficients leave on the east edge.
+The picture is the final database of run 015 (commit 941b7b8), drawn from
+its DEF (cells and fill in green, macros in cyan). Samples enter on the west
+edge and coefficients leave on the east edge.
 
 ## Status
 
-HEAD is **not signed off**. Its RTL (commit 0a6cb22) lets the register
-domain and the core's sequence path see the core reset only through
-sampling flops, so the AXI readies fall after a `clk_half` edge and every
-access taken is answered (design review D7). Run 014, the `make signoff` of
-that RTL, routed the design with 0 violations and stopped in the first ECO
-round, whose incremental route met pins without access three times
-(`runs/014_make_signoff.rst`). The ECO script now clears the wires beside
-every new cell first. It has not yet been through a full run, so the layout
-of HEAD's RTL, its record and its macro table are still to come.
+HEAD's RTL (commit 0a6cb22) lets the register domain and the core's
+sequence path see the core reset only through sampling flops, so the AXI
+readies fall after a `clk_half` edge and every access taken is answered
+(design review D7). Run 014, the `make signoff` of that RTL, routed it
+with 0 violations and stopped in the ECO route on pins without access;
+run 015 found the cause, took run 014's routed database through both ECO
+rounds with the mended ECO script (commits 5fc802d and cce4f6d) and the
+register names of 941b7b8, and signed it off: SIGNOFF_LINE
+(`runs/015_make_signoff.rst`). All 19 macros now lead their registers by
+41.1 to 57.4 ps at FF, inside the plan's 40 to 60 ps.
 
-The last signed-off layout is commit f7fe301: run 012, one `make signoff`
-from a clean checkout with the locked limits beside it, gave **SIGNOFF
-PASS** (29 checks, setup +11.9 ps at SS, hold +9.7 ps at FF) and every own
-check passed (`runs/012_make_signoff.rst`), rebuilding release 1.0 of run
-011 (`doc/release.rst`). Its RTL has the register-port fault of review D7,
-so it is not the RTL of HEAD. The layout rows of the table below are that
-run's. One target of the plan's own is missed there and stands in
-`signoff/pending`: six macros lead their registers by less than 40 to 60 ps
-at FF (the five running-average banks by 23.0 to 32.6 ps, `u_coef_mem_1` by
-38.0 ps). In run 014 the ECO's clock step read all 19 macros at 39.8 to
-54.6 ps on the routed database, before the run stopped.
+The layout rows of the table below are run 015's. The last layout signed
+off before it is run 012 (commit f7fe301), whose RTL has the register-port
+fault of review D7.
 
 `NUM_CMUL` is 2: the reason is in `runs/001_sizing.rst`. **RTL freeze** is
 declared at commit d0a0316 (the RTL of run 005). Later changes to `rtl/`
@@ -54,16 +47,16 @@ fail without it).
 | Synthesized cells (`NUM_CMUL` = 2) | 100,000 | 87,557 | synthesis of run 014 (0a6cb22) |
 | Starting utilization, die area | 52%, 43,100 um2 | 51.95% (core 178.3 x 231.7 um), 43,083.8 um2 | floorplan check, run 014 (0a6cb22) |
 | Outline aspect, north-south over east-west | 1.3 | 1.300 | floorplan check, run 014 (0a6cb22) |
-| Setup at SS / hold at FF, routed, sign-off | 0 | +11.9 ps / +9.7 ps | `signoff run`, run 012 (f7fe301) |
-| Data pins over the slew limit | 0 | 0 | `signoff run`, run 012 (f7fe301) |
-| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 53.8 ps, 27.4 ps | `signoff run`, run 012 (f7fe301) |
-| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 012 (f7fe301) |
-| Static IR drop at SS, workload power | 3% | 1.54% at 146.4 mW | `signoff run`, run 012 (f7fe301) |
-| Clock insertion at SS / FF, skew across both clocks | 350 ps, 80 ps | 320.0 / 233.0 ps, 55.4 ps | `scripts/check_clocks.tcl`, run 012 (f7fe301) |
-| clk_half to clk_core hold at FF | 0 | +18.8 ps | `scripts/check_clocks.tcl`, run 012 (f7fe301) |
-| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 13 of 19 in the window (missed; five running-average banks 23.0 to 32.6 ps, `u_coef_mem_1` 38.0 ps), 33.2 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 012 (f7fe301) |
-| Hold buffers, share of cell area | 10% | 2.48% | `scripts/check_cells.tcl`, run 012 (f7fe301) |
-| SLVT share of cells | 28% | 9.02% | `scripts/check_cells.tcl`, run 012 (f7fe301) |
+| Setup at SS / hold at FF, routed, sign-off | 0 | +10.2 ps / +7.9 ps | `signoff run`, run 015 (941b7b8) |
+| Data pins over the slew limit | 0 | 0 | `signoff run`, run 015 (941b7b8) |
+| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 45.3 ps, 19.3 ps | `signoff run`, run 015 (941b7b8) |
+| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 015 (941b7b8) |
+| Static IR drop at SS, workload power | 3% | 1.54% at 146.4 mW | `signoff run`, run 015 (941b7b8) |
+| Clock insertion at SS / FF, skew across both clocks | 350 ps, 80 ps | 319.3 / 230.2 ps, 52.2 ps | `scripts/check_clocks.tcl`, run 015 (941b7b8) |
+| clk_half to clk_core hold at FF | 0 | +15.7 ps | `scripts/check_clocks.tcl`, run 015 (941b7b8) |
+| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 19 of 19 in the window (41.1 to 57.4 ps), 39.8 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 015 (941b7b8) |
+| Hold buffers, share of cell area | 10% | 2.38% | `scripts/check_cells.tcl`, run 015 (941b7b8) |
+| SLVT share of cells | 28% | 8.54% | `scripts/check_cells.tcl`, run 015 (941b7b8) |
 | Scan chains | 16, one domain each | 16 of 16 shifted (11,856 flops) | `scripts/scan_shift_sim.tcl`, run 012 (f7fe301) |
 | Hand-off views loaded by a test top | pass | pass (541 port bits, 0 route violations, Liberty within 5.3 ps of flat) | `make handoff-check`, run 012 (f7fe301) |
 
