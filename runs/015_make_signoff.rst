@@ -7,7 +7,7 @@ and the sign-off, in the same clone with ``make signoff NUM_CORES=12``.
 Commits after 0a6cb22 change no input of the stages up to the detailed
 route: the bench and ``make port-reset``, documents, the crossing reason of
 the sign-off configuration, and the three flow scripts below. The clone was
-fast-forwarded three times:
+fast-forwarded four times:
 
 - 5fc802d, from 21:27 UTC: the ECO routes an ECO of more than 200 changed
   cells from the guides. ECO round 1 ran with it.
@@ -18,6 +18,10 @@ fast-forwarded three times:
   the clone and round 1 was kept.
 - 941b7b8, from 01:55: the CORDIC register names below. The names step and
   everything after it ran again with it.
+- ce39717, from 03:03: the renewed record and macro table, and the
+  synthesized netlist with the same names for the sign-off. Only the
+  sign-off recipe of ``make signoff`` ran again (``flow/eco.tcl``, whose
+  comment it changes, was given the old time stamp again).
 
 Why run 014's ECO routes stopped
 --------------------------------
@@ -110,10 +114,42 @@ been renamed by the first names step), and on a copy of round 1's output
 passed every other check and left the record open on one item:
 ``excepted_endpoints: 8, recorded as 12``.
 
+With the names mended, ``signoff run signoff/minyar_ce.toml --record``
+(02:42 to 03:02, after the final stage had run again) passed ``rtl`` (7 of
+7) and every other check but one, and wrote ``runs/signoff.csv``:
+
+::
+
+    FAIL  equiv        5 of 6 items passed, 784 s
+            fail registers: 713 of 11828 registers' next states differ from the synthesised netlist: u_cordic_fit.u_cordic.x[3][10], ...
+    PASS  rtl          7 of 7 items passed, 905 s
+
+The comparison of the final netlist with the synthesized one pairs
+registers by name too, and the 256 z flops now had the RTL's names in the
+final netlist only (the 48 renamed tag flops had passed it in runs 011 and
+012). ``flow/synth_names.tcl`` (ce39717) writes ``1_2_yosys_named.v``, the
+synthesized netlist with the same flop instances renamed by the same rule,
+nets untouched, and the sign-off configuration reads it; its 323 tag and z
+flop names equal those of the final netlist. The record run also failed the
+record check only because the pending row for the record had nothing left
+to excuse, and ce39717 empties the pending list.
+
 Sign-off
 --------
 
-FINAL_PASS
+``make signoff`` at ce39717 ran only its sign-off recipe, from 03:03:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 175 s
+    PASS  rtl          7 of 7 items passed, 901 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS minyar_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the figures with ``runs/signoff.csv`` as the
+record run wrote them from the same database, and every figure matched. The
+verdict lines are in ``runs/015/signoff_summary.txt`` and the worst path of
+each mode, corner and check in ``runs/015/worst_paths.txt``.
 
 Figures
 -------
@@ -146,4 +182,6 @@ of setup at SS on ``u_fft_bank_a_0`` and 10.1 ps of hold at FF on
 Own checks
 ----------
 
-OWN_CHECKS
+The own checks and ``make handoff-check`` of the same ``make signoff`` were
+still running when this record was first committed; their results follow
+in a later commit of this record.

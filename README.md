@@ -24,7 +24,9 @@ readies fall after a `clk_half` edge and every access taken is answered
 with 0 violations and stopped in the ECO route on pins without access;
 run 015 found the cause, took run 014's routed database through both ECO
 rounds with the mended ECO script (commits 5fc802d and cce4f6d) and the
-register names of 941b7b8, and signed it off: SIGNOFF_LINE
+register names of 941b7b8, and signed it off: `make signoff` at commit
+ce39717 gave **SIGNOFF PASS** (29 checks, setup +10.2 ps at SS, hold
++7.9 ps at FF) with the record renewed from the same database
 (`runs/015_make_signoff.rst`). All 19 macros now lead their registers by
 41.1 to 57.4 ps at FF, inside the plan's 40 to 60 ps.
 
@@ -47,11 +49,11 @@ fail without it).
 | Synthesized cells (`NUM_CMUL` = 2) | 100,000 | 87,557 | synthesis of run 014 (0a6cb22) |
 | Starting utilization, die area | 52%, 43,100 um2 | 51.95% (core 178.3 x 231.7 um), 43,083.8 um2 | floorplan check, run 014 (0a6cb22) |
 | Outline aspect, north-south over east-west | 1.3 | 1.300 | floorplan check, run 014 (0a6cb22) |
-| Setup at SS / hold at FF, routed, sign-off | 0 | +10.2 ps / +7.9 ps | `signoff run`, run 015 (941b7b8) |
-| Data pins over the slew limit | 0 | 0 | `signoff run`, run 015 (941b7b8) |
-| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 45.3 ps, 19.3 ps | `signoff run`, run 015 (941b7b8) |
-| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 015 (941b7b8) |
-| Static IR drop at SS, workload power | 3% | 1.54% at 146.4 mW | `signoff run`, run 015 (941b7b8) |
+| Setup at SS / hold at FF, routed, sign-off | 0 | +10.2 ps / +7.9 ps | `signoff run`, run 015 (ce39717) |
+| Data pins over the slew limit | 0 | 0 | `signoff run`, run 015 (ce39717) |
+| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 45.3 ps, 19.3 ps | `signoff run`, run 015 (ce39717) |
+| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 015 (ce39717) |
+| Static IR drop at SS, workload power | 3% | 1.54% at 146.4 mW | `signoff run`, run 015 (ce39717) |
 | Clock insertion at SS / FF, skew across both clocks | 350 ps, 80 ps | 319.3 / 230.2 ps, 52.2 ps | `scripts/check_clocks.tcl`, run 015 (941b7b8) |
 | clk_half to clk_core hold at FF | 0 | +15.7 ps | `scripts/check_clocks.tcl`, run 015 (941b7b8) |
 | Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 19 of 19 in the window (41.1 to 57.4 ps), 39.8 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 015 (941b7b8) |
