@@ -182,6 +182,35 @@ of setup at SS on ``u_fft_bank_a_0`` and 10.1 ps of hold at FF on
 Own checks
 ----------
 
-The own checks and ``make handoff-check`` of the same ``make signoff`` were
-still running when this record was first committed; their results follow
-in a later commit of this record.
+Every own check of ``make signoff`` passed on the final database, and
+``make signoff`` exited with 0 at 03:48, 45 min after it started:
+
+- The floorplan check passed (14 of 14).
+- The clock check passed (``runs/015/final_check_clocks.txt``): insertion
+  319.3 ps at SS and 230.2 ps at FF, skew 52.2 ps at SS, ``clk_half`` to
+  ``clk_core`` hold +15.7 ps at FF, macro clock slew 39.8 ps at TT. The
+  trunk and branch segments stay over their shares (153.9 and 73.5 ps at SS
+  against 120 and 40 ps) within the 350 ps total, as in run 012.
+- The cell check passed: hold buffers are 2.38% of 13,748.7 um2 of standard
+  cells, and 8.54% of the cells are SLVT.
+- The scan shift simulation passed 16 of 16 chains (11,861 flops, 1,580
+  shift cycles at 100 MHz on the final netlist).
+- The four-state simulation passed.
+- The macro table equalled ``doc/macro_clocks.rst`` on every row.
+- The reset tests from random register values passed on all ten seeds (40
+  runs, 201 s).
+- ``make handoff-check`` passed: 541 port bits, 54 legal top cells, 0 route
+  violations with 4 of 4 buses on reserved M7 tracks, Liberty against flat
+  timing +6.7 ps at SS setup and -1.6 ps at FF hold on 31 pins, and 247 GDS
+  cells with 6 listed empty SRAM cells.
+
+Not done
+--------
+
+The layout was not rebuilt from a clean checkout in one ``make signoff``:
+it comes from run 014's routed database and four commits of the clone, two
+of them with ``flow/eco.tcl`` given its old time stamp so that round 1 was
+kept. A ``make signoff`` of HEAD from a clean checkout would repeat round 1
+with the same script path on the same routed database. The figures of the
+integration notes other than the macro clocks (views, port timing,
+supplies) are still run 011's.

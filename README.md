@@ -59,8 +59,8 @@ fail without it).
 | Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 19 of 19 in the window (41.1 to 57.4 ps), 39.8 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 015 (941b7b8) |
 | Hold buffers, share of cell area | 10% | 2.38% | `scripts/check_cells.tcl`, run 015 (941b7b8) |
 | SLVT share of cells | 28% | 8.54% | `scripts/check_cells.tcl`, run 015 (941b7b8) |
-| Scan chains | 16, one domain each | 16 of 16 shifted (11,856 flops) | `scripts/scan_shift_sim.tcl`, run 012 (f7fe301) |
-| Hand-off views loaded by a test top | pass | pass (541 port bits, 0 route violations, Liberty within 5.3 ps of flat) | `make handoff-check`, run 012 (f7fe301) |
+| Scan chains | 16, one domain each | 16 of 16 shifted (11,861 flops) | `scripts/scan_shift_sim.tcl`, run 015 (ce39717) |
+| Hand-off views loaded by a test top | pass | pass (541 port bits, 0 route violations, Liberty within 6.7 ps of flat) | `make handoff-check`, run 015 (ce39717) |
 
 ## Building
 
