@@ -267,6 +267,9 @@ Release 1.0 is run 011, signed off by its repeat, run 012, which passed
 the sign-off command and every own check with the same database. Its RTL
 has the register-port fault of design review D7, and six of its macros
 missed the plan's clock lead. Run 015 is the layout of the mended RTL with
-the new macro branch: every macro leads by 40 to 60 ps at FF. The other
+the new macro branch: every macro leads by 40 to 60 ps at FF. It continues
+run 014's routed database through the ECO rounds and is not one
+``make signoff`` from a clean checkout, so the mended RTL is not yet
+signed off by the requirements' rule. The other
 figures of this document (views, port timing, supplies, scan) are run
 011's, read from its views, and were not read again from run 015's.

@@ -20,19 +20,18 @@ edge and coefficients leave on the east edge.
 HEAD's RTL (commit 0a6cb22) lets the register domain and the core's
 sequence path see the core reset only through sampling flops, so the AXI
 readies fall after a `clk_half` edge and every access taken is answered
-(design review D7). Run 014, the `make signoff` of that RTL, routed it
-with 0 violations and stopped in the ECO route on pins without access;
-run 015 found the cause, took run 014's routed database through both ECO
-rounds with the mended ECO script (commits 5fc802d and cce4f6d) and the
-register names of 941b7b8, and signed it off: `make signoff` at commit
-ce39717 gave **SIGNOFF PASS** (29 checks, setup +10.2 ps at SS, hold
-+7.9 ps at FF) with the record renewed from the same database
-(`runs/015_make_signoff.rst`). All 19 macros now lead their registers by
-41.1 to 57.4 ps at FF, inside the plan's 40 to 60 ps.
+(design review D7).
 
-The layout rows of the table below are run 015's. The last layout signed
-off before it is run 012 (commit f7fe301), whose RTL has the register-port
-fault of review D7.
+**HEAD is not yet signed off by one clean `make signoff`.** The best
+database is run 015's (`runs/015_make_signoff.rst`): run 014's routed
+database of 0a6cb22, continued in the same clone through both ECO rounds,
+round 1 by the ECO script of commit 5fc802d and round 2 by that of cce4f6d.
+On that database `make signoff` at commit ce39717 gave SIGNOFF PASS
+(29 checks) and every own check passed, but the requirements count only a
+`make signoff` that rebuilds every level from a clean checkout, and
+`signoff/pending` lists the missing run (`clean_make_signoff`). The layout
+rows of the table below are run 015's figures. All 19 macros lead their
+registers by 41.1 to 57.4 ps at FF in it, inside the plan's 40 to 60 ps.
 
 `NUM_CMUL` is 2: the reason is in `runs/001_sizing.rst`. **RTL freeze** is
 declared at commit d0a0316 (the RTL of run 005). Later changes to `rtl/`
