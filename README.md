@@ -81,6 +81,20 @@ GDS checks of the hand-off) and Python 3 with NumPy.
 | `make model-check` | Regenerates the bench vectors and compares them, and checks the model against floating point |
 | `python3 model/gen_cases.py` | Writes the bench vectors in `tests/cases/` |
 
+## Scripts outside the build
+
+Neither `make` nor CI runs these.
+
+- `flow/net_names.tcl` renames every net that shares an instance's name and
+  writes the database, netlist and DEF again (`MINYAR_DB`, `MINYAR_VERILOG`,
+  `MINYAR_DEF`). It mended the final database of run 005 (`make route` of
+  commit d0a0316, script committed in 731cbc1), whose macro clock branch had
+  given a buffer and its net one name. The branch has named its nets apart
+  since that commit, so no later layout needs the script.
+- `scripts/layout_picture.py` draws `doc/images/routed.png` from a final DEF,
+  and `scripts/worst_path.awk` cuts the worst path out of a timing report
+  for a run record's excerpts.
+
 ## Documents
 
 - `doc/plan.rst`: the specification (function, number formats, schedule,
