@@ -247,7 +247,7 @@ gives the result of the bench on the RTL (``signoff run signoff/minyar_ce.toml
        Every macro path keeps positive slack meanwhile (least hold 11.6 ps
        at FF in run 011).
      - run 013 at global route (17 of 19 in the window, against 10 of 19),
-       ``scripts/macro_table.tcl`` on run 015's final database
+       ``scripts/macro_table.tcl`` on run 016's final database
        (``doc/macro_clocks.rst``)
-     - passes in run 015: all 19 macros lead by 41.1 to 57.4 ps at FF,
+     - passes in run 016: all 19 macros lead by 41.1 to 57.4 ps at FF,
        least hold through a macro 10.1 ps at FF

@@ -253,8 +253,8 @@ Each macro is clocked 40 to 60 ps ahead of its neighbouring registers at FF
 clock arrivals lists, for each of the 19 macros at SS and FF, the arrival at
 its clock pin, the mean arrival at its neighbouring registers, the offset
 between them, the number of those registers, and the worst setup and hold
-slack of the macro's own paths. It holds the figures of run 015, and
-``make signoff`` compares every later database with it. In run 015 all 19
+slack of the macro's own paths. It holds the figures of run 016, and
+``make signoff`` compares every later database with it. In run 016 all 19
 macros lead by 41.1 to 57.4 ps at FF, and the least margins through a macro
 are 143.5 ps of setup at SS on ``u_fft_bank_a_0`` and 10.1 ps of hold at FF
 on ``u_capture_mem_1`` and ``u_fft_bank_b_3``, both resting on the derated
@@ -267,9 +267,8 @@ Release 1.0 is run 011, signed off by its repeat, run 012, which passed
 the sign-off command and every own check with the same database. Its RTL
 has the register-port fault of design review D7, and six of its macros
 missed the plan's clock lead. Run 015 is the layout of the mended RTL with
-the new macro branch: every macro leads by 40 to 60 ps at FF. It continues
-run 014's routed database through the ECO rounds and is not one
-``make signoff`` from a clean checkout, so the mended RTL is not yet
-signed off by the requirements' rule. The other
+the new macro branch: every macro leads by 40 to 60 ps at FF. Run 016
+rebuilt it in one ``make signoff`` from a clean checkout of commit 0d0abaf
+and signed it off. The other
 figures of this document (views, port timing, supplies, scan) are run
-011's, read from its views, and were not read again from run 015's.
+011's, read from its views, and were not read again from run 016's.

@@ -28,4 +28,5 @@ Run  What                                                   Stage       WNS (ps)
 014  make signoff of 0a6cb22, sampled core reset            global rt.  -55.7     -797.6    +20.9      0         --   --
 014  detailed route, 0 violations, ECO route stopped        route       --        --        --         --        --   --
 015  make signoff from run 014's route, SIGNOFF PASS        final       +10.2     0         +7.9       0         0    13,749 um2
+016  make signoff of 0d0abaf, clean checkout, SIGNOFF PASS  final       +10.2     0         +7.9       0         0    13,749 um2
 ===  =====================================================  ==========  ========  ========  =========  ========  ===  ====================

@@ -11,7 +11,7 @@ hooks.
 
 ![Routed Minyar-CE, 179 x 233 um core](doc/images/routed.png)
 
-The picture is the final database of run 015 (commit 941b7b8), drawn from
+The picture is the final database of run 016 (commit 0d0abaf), drawn from
 its DEF (cells and fill in green, macros in cyan). Samples enter on the west
 edge and coefficients leave on the east edge.
 
@@ -22,16 +22,13 @@ sequence path see the core reset only through sampling flops, so the AXI
 readies fall after a `clk_half` edge and every access taken is answered
 (design review D7).
 
-**HEAD is not yet signed off by one clean `make signoff`.** The best
-database is run 015's (`runs/015_make_signoff.rst`): run 014's routed
-database of 0a6cb22, continued in the same clone through both ECO rounds,
-round 1 by the ECO script of commit 5fc802d and round 2 by that of cce4f6d.
-On that database `make signoff` at commit ce39717 gave SIGNOFF PASS
-(29 checks) and every own check passed, but the requirements count only a
-`make signoff` that rebuilds every level from a clean checkout, and
-`signoff/pending` lists the missing run (`clean_make_signoff`). The layout
-rows of the table below are run 015's figures. All 19 macros lead their
-registers by 41.1 to 57.4 ps at FF in it, inside the plan's 40 to 60 ps.
+Run 016, one `make signoff NUM_CORES=12` from a clean checkout of commit
+0d0abaf, rebuilt the block to GDS and views and gave **SIGNOFF PASS**
+(29 checks, setup +10.2 ps at SS, hold +7.9 ps at FF), and every own check
+passed (`runs/016_make_signoff.rst`). Later commits change only documents,
+records and the pending list. All 19 macros lead their registers by 41.1
+to 57.4 ps at FF, inside the plan's 40 to 60 ps. The layout rows of the
+table below are run 016's.
 
 `NUM_CMUL` is 2: the reason is in `runs/001_sizing.rst`. **RTL freeze** is
 declared at commit d0a0316 (the RTL of run 005). Later changes to `rtl/`
@@ -45,21 +42,21 @@ fail without it).
 | Latency, final repeat to last coefficient and fit (`bench_max_latency_cycles`) | 6,500 cycles | 6,172 | `make ci` bench on 5d93b75 |
 | RTL coverage, lines and branches | 90% | 99.7%, 98.7% | `make ci` coverage on 5d93b75 |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (survivors in `tb/README.rst`) | `make ci` mutants on 5d93b75 |
-| Synthesized cells (`NUM_CMUL` = 2) | 100,000 | 87,557 | synthesis of run 014 (0a6cb22) |
-| Starting utilization, die area | 52%, 43,100 um2 | 51.95% (core 178.3 x 231.7 um), 43,083.8 um2 | floorplan check, run 014 (0a6cb22) |
-| Outline aspect, north-south over east-west | 1.3 | 1.300 | floorplan check, run 014 (0a6cb22) |
-| Setup at SS / hold at FF, routed, sign-off | 0 | +10.2 ps / +7.9 ps | `signoff run`, run 015 (ce39717) |
-| Data pins over the slew limit | 0 | 0 | `signoff run`, run 015 (ce39717) |
-| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 45.3 ps, 19.3 ps | `signoff run`, run 015 (ce39717) |
-| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 015 (ce39717) |
-| Static IR drop at SS, workload power | 3% | 1.54% at 146.4 mW | `signoff run`, run 015 (ce39717) |
-| Clock insertion at SS / FF, skew across both clocks | 350 ps, 80 ps | 319.3 / 230.2 ps, 52.2 ps | `scripts/check_clocks.tcl`, run 015 (941b7b8) |
-| clk_half to clk_core hold at FF | 0 | +15.7 ps | `scripts/check_clocks.tcl`, run 015 (941b7b8) |
-| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 19 of 19 in the window (41.1 to 57.4 ps), 39.8 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 015 (941b7b8) |
-| Hold buffers, share of cell area | 10% | 2.38% | `scripts/check_cells.tcl`, run 015 (941b7b8) |
-| SLVT share of cells | 28% | 8.54% | `scripts/check_cells.tcl`, run 015 (941b7b8) |
-| Scan chains | 16, one domain each | 16 of 16 shifted (11,861 flops) | `scripts/scan_shift_sim.tcl`, run 015 (ce39717) |
-| Hand-off views loaded by a test top | pass | pass (541 port bits, 0 route violations, Liberty within 6.7 ps of flat) | `make handoff-check`, run 015 (ce39717) |
+| Synthesized cells (`NUM_CMUL` = 2) | 100,000 | 87,557 | synthesis of run 016 (0d0abaf) |
+| Starting utilization, die area | 52%, 43,100 um2 | 51.95% (core 178.3 x 231.7 um), 43,083.8 um2 | floorplan check, run 016 (0d0abaf) |
+| Outline aspect, north-south over east-west | 1.3 | 1.300 | floorplan check, run 016 (0d0abaf) |
+| Setup at SS / hold at FF, routed, sign-off | 0 | +10.2 ps / +7.9 ps | `signoff run`, run 016 (0d0abaf) |
+| Data pins over the slew limit | 0 | 0 | `signoff run`, run 016 (0d0abaf) |
+| Flop clock slew at TT, port register skew | 60 ps, 50 ps | 45.3 ps, 19.3 ps | `signoff run`, run 016 (0d0abaf) |
+| Router violations, DRC, LVS | 0 | 0, 0, pass | `signoff run`, run 016 (0d0abaf) |
+| Static IR drop at SS, workload power | 3% | 1.54% at 146.4 mW | `signoff run`, run 016 (0d0abaf) |
+| Clock insertion at SS / FF, skew across both clocks | 350 ps, 80 ps | 319.3 / 230.2 ps, 52.2 ps | `scripts/check_clocks.tcl`, run 016 (0d0abaf) |
+| clk_half to clk_core hold at FF | 0 | +15.7 ps | `scripts/check_clocks.tcl`, run 016 (0d0abaf) |
+| Macro clock lead at FF, macro clock slew at TT | 40 to 60 ps, 60 ps | 19 of 19 in the window (41.1 to 57.4 ps), 39.8 ps | `scripts/macro_table.tcl`, `check_clocks.tcl`, run 016 (0d0abaf) |
+| Hold buffers, share of cell area | 10% | 2.38% | `scripts/check_cells.tcl`, run 016 (0d0abaf) |
+| SLVT share of cells | 28% | 8.54% | `scripts/check_cells.tcl`, run 016 (0d0abaf) |
+| Scan chains | 16, one domain each | 16 of 16 shifted (11,861 flops) | `scripts/scan_shift_sim.tcl`, run 016 (0d0abaf) |
+| Hand-off views loaded by a test top | pass | pass (541 port bits, 0 route violations, Liberty within 6.7 ps of flat) | `make handoff-check`, run 016 (0d0abaf) |
 
 ## Building
 
@@ -72,7 +69,7 @@ GDS checks of the hand-off) and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of continuous integration: model checks, `signoff run signoff/minyar_ce.toml --only lock,design,bench,coverage,mutants`, the reset tests from random register values, the register port test against core resets, the flow through global placement with its rules and the floorplan check, and `signoff run --early` on the placed database |
-| `make signoff` | The design rebuilt to GDS and views, `signoff run signoff/minyar_ce.toml`, and the project's own checks on the final database (clocks, cells, floorplan, scan shift, four-state reset simulation, macro clock table against `doc/macro_clocks.rst`); fails when any of them fails. From a clean checkout it took 6 h 58 min at 8 threads and up to 37.0 GiB in run 012, with other work on the machine (5 h 34 min in run 011) |
+| `make signoff` | The design rebuilt to GDS and views, `signoff run signoff/minyar_ce.toml`, and the project's own checks on the final database (clocks, cells, floorplan, scan shift, four-state reset simulation, macro clock table against `doc/macro_clocks.rst`); fails when any of them fails. From a clean checkout it took 7 h 4 min at 12 threads in run 016, with up to 40.5 GB in the second ECO route |
 | `make synth`, `make floorplan`, `make place` | The flow through detailed placement, each stage from the saved database of the one before |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views` | Clock trees, global and detailed routing, the ECO on the routed database, the final database and GDS, and the hand-off views |
 | `make reset-random` | The reset tests of the bench from random register values on ten Verilator seeds (`scripts/reset_random.tcl`), in CI too |
