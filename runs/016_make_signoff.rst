@@ -9,10 +9,11 @@ during the run. Commit 0d0abaf has the RTL of 0a6cb22, the ECO script of
 cce4f6d and the register names of 941b7b8 and ce39717; it differs from
 run 015's last commit (ce39717) only in documents and the pending list.
 
-The run started at 04:53 UTC and ended at 11:58 with exit status 0, 7 h 4 min at 12 threads, with nothing
-else on the machine but short checks. The router reported a peak of
-40,472 MB in the second ECO route, the most of any stage. The detailed route took 1 h 33 min, against 1 h 13 min
-for the same route in run 014 at the same thread count.
+The run started at 04:53 UTC and ended at 11:58 with exit status 0,
+7 h 4 min at 12 threads, with nothing else on the machine but short checks.
+The router reported a peak of 40,472 MB in the second ECO route, the most
+of any stage. The detailed route took 1 h 33 min, against 1 h 13 min for
+the same route in run 014 at the same thread count.
 
 Same database as run 015
 ------------------------
@@ -21,9 +22,9 @@ The synthesized netlist and every database up to ``4_cts.odb`` are byte for
 byte those of run 014. The global and detailed routes printed run 014's
 lines apart from run times: the detailed route's violations went from
 33,738 through 6,346, 4,950, 254, 12, 2 and 2 to 0 as there.
-``5_1_grt.odb`` and every later database are 8 bytes shorter than run 014's
-from byte 821,600 on, where a count in the stored routing data reads 34
-against 40; which structure holds it was not traced.
+``5_1_grt.odb`` is 8 bytes shorter than run 014's: at byte 821,600 a count
+in the stored data reads 34 against 40, and which structure holds it was
+not traced. The later databases differ from run 014's and 015's as well.
 
 ECO rounds
 ----------
@@ -43,8 +44,8 @@ The 89,590 nets and the 56 make run 015's 89,646. The route went from
 
 Round 2 repaired 1 setup endpoint and 140 hold endpoints with 138 hold
 buffers, destroyed the wires of the same 60 boundary nets as run 015, and
-routed its 155 changed cells incrementally from 1,870 violations through 607, 542, 5 and 5 to 0 in 48 min (47 min in
-run 015).
+routed its 155 changed cells incrementally from 1,870 violations through
+607, 542, 5 and 5 to 0 in 48 min (47 min in run 015).
 
 Sign-off
 --------
@@ -70,7 +71,7 @@ The final DEF and the final netlist are byte for byte run 015's. The SPEF
 differs from it only in its date, and the GDS, read record by record, only
 in the time stamps of its library record and of 238 structure records. The
 final database is 440 bytes longer than run 015's; what differs in it was
-not traced. The figures are run 015's:
+not traced. The run's figures equal run 015's:
 
 =================================  =====================  =========
 Figure                             Run 016                Limit
@@ -112,7 +113,7 @@ Every own check of ``make signoff`` passed on the final database, and
   timing +6.7 ps at SS setup and -1.6 ps at FF hold on 31 pins, and 247 GDS
   cells with 6 listed empty SRAM cells.
 
-So HEAD's RTL, constraints and flow are signed off by one ``make signoff``
+So the RTL, constraints and flow of 0d0abaf are signed off by one ``make signoff``
 from a clean checkout. The layout picture in the README is drawn from this
 run's final DEF. The integration notes' figures for views, port timing and
 supplies are still run 011's.
