@@ -113,7 +113,7 @@ Every own check of ``make signoff`` passed on the final database, and
   timing +6.7 ps at SS setup and -1.6 ps at FF hold on 31 pins, and 247 GDS
   cells with 6 listed empty SRAM cells.
 
-So the RTL, constraints and flow of 0d0abaf are signed off by one ``make signoff``
-from a clean checkout. The layout picture in the README is drawn from this
+So the RTL, constraints and flow of 0d0abaf are signed off by one
+``make signoff`` from a clean checkout. The layout picture in the README is drawn from this
 run's final DEF. The integration notes' figures for views, port timing and
 supplies are still run 011's.
